@@ -1,0 +1,345 @@
+Plan of the receive cluster
+===========================
+
+The cluster takes up to twelve SerDes lanes of 80-bit beats at 1.40625 GHz, finds the codeword boundary on
+each, corrects up to 15 symbol errors in each RS(544,514) codeword and hands one 640-byte flit per codeword
+to the link layer. Each lane has its own decoder tile, a hardened block placed once per lane, and its own
+codeword buffer SRAM at the top. A 1,280-bit bus of the neighbouring transmit cluster crosses the macro
+from north to south through two register stages. This document is the specification: it fixes the format,
+the units, the pipeline, the clocks and resets, and the floorplan. The ports and registers are specified in
+the Interface of the receive cluster.
+
+Codeword and beat format
+------------------------
+
+Symbols are elements of GF(2^10) built on p(x) = x^10 + x^3 + 1, with alpha = x a root of p(x). A symbol's
+bit 9 is the coefficient of alpha^9. The generator is g(x) = (x - alpha^0)(x - alpha^1)...(x - alpha^29),
+and the code is systematic: c(x) = m(x) x^30 + (m(x) x^30 mod g(x)). A codeword has symbols c_543 down to
+c_0 and is sent highest degree first, each symbol most significant bit first. So codeword bit ``b`` (0 to
+5439 in the order sent) is bit ``9 - (b mod 10)`` of symbol ``c_(543 - b div 10)``.
+
+=====================  ===================  ==============================================
+field                  codeword bits        symbols
+=====================  ===================  ==============================================
+header                 0 to 19              c_543, c_542
+flit                   20 to 5139           c_541 to c_30 (640 bytes)
+parity                 5140 to 5439         c_29 to c_0
+=====================  ===================  ==============================================
+
+Beat ``k`` (0 to 67) holds codeword bits ``80k`` to ``80k+79``, with bit ``80k+i`` at beat bit
+``79-i``. A beat is therefore the eight symbols c_(543-8k) down to c_(536-8k), the highest degree in bits
+[79:70]. Flit beat ``j`` (0 to 63) is codeword bits ``20+80j`` to ``99+80j``, that is the low 60 bits of
+beat ``j`` followed by the high 20 bits of beat ``j+1``. The header is the high 20 bits of beat 0.
+
+Every AM_PERIOD-th codeword of a lane is a marker codeword. Its message is the 80-bit alignment marker in
+bits 0 to 79 and zeros in bits 80 to 5139, encoded like any other codeword, so it is decoded like any
+other. The marker is
+
+    AM = C168_21E2_9B5D_3A0F_7C94 (hexadecimal, first bit sent is the most significant)
+
+Its first 16 bits (C168) occur in it at no other offset, and no shift of it by 1 to 79 bits lies within 8
+bit errors of it, so a marker seen at the wrong offset is never taken for one. The reference model
+(model/) checks both properties.
+
+Alignment
+~~~~~~~~~
+
+A raw beat holds the next 80 bits of the lane's stream, most significant first. The aligned beat at offset
+``s`` (0 to 79) is the last ``s`` bits of the older raw beat followed by the first ``80-s`` bits of the
+newest, ``({older, newest} >> s)[79:0]``. It always ends in the newest raw beat, so the latency does not
+depend on the offset.
+
+Lock
+~~~~
+
+Each lane has three lock states: search, confirm and locked.
+
+In search, every cycle with a valid beat checks all 80 offsets of the two-beat window for an exact match of
+the marker's first 16 bits. The lowest offset that matches becomes the candidate, and in the next cycle the
+whole aligned beat at that offset is compared with the marker. At most 4 of its 80 bits may differ. A
+candidate that passes makes that beat beat 0 of a codeword and moves the lane to confirm.
+
+In confirm, the lane counts beats and codewords at the candidate's offset. The first beat of the
+codeword AM_PERIOD codewords later is compared with the marker in the same way (at most 4 bit errors).
+A match locks the lane, and that codeword is the first marker slot of the locked lane. A miss returns the
+lane to search.
+
+While locked, the codeword counter runs modulo AM_PERIOD and counter value 0 is a marker slot. Only marker
+slots decide whether lock is kept, and they are judged after decoding:
+
+===========================================================  ==================================
+marker slot outcome                                          action
+===========================================================  ==================================
+decodes, and its corrected first beat equals the marker      good marker: MARKERS counter, miss
+                                                             count cleared
+flagged uncorrectable                                        a miss
+decodes, and its corrected first beat is not the marker      lock lost at once
+third miss in a row                                          lock lost
+===========================================================  ==================================
+
+The verdict on a marker slot is known in cycle 107 after its last beat (its status), well before the next
+marker slot, even at AM_PERIOD 2. A codeword in a slot where no marker is due is never judged, so a flit
+whose first beat happens to equal the marker is delivered as usual and lock is kept. Judging the marker
+slot after decoding keeps lock through a burst that the code corrects (for example 8 symbol errors in the
+marker's first beat).
+
+Lock is also lost at once, and the lane returns to search, when ``rx_valid`` is low in any cycle while
+confirming or locked, or when a bundle with a new AM_PERIOD arrives. Every loss of lock counts in
+LOCK_LOSSES. Verdicts that arrive after lock was lost are ignored; the lane cannot lock again within 136
+cycles, by which time every verdict of the old lock has arrived.
+
+A marker slot never gives a flit, whatever its verdict. Codewords already on their way when lock is lost
+still give their flits if they were locked during all their beats.
+
+Lock time. From the first valid beat of a clean stream, a lane locks at the second marker that it sees,
+so within ``(2 * AM_PERIOD + 1) * 68 + 4`` cycles, which is 616 cycles at the reset value AM_PERIOD = 4.
+A one-cycle gap in ``rx_valid`` therefore costs up to two marker periods of flits.
+
+Mismatched marker periods. If the far end sends markers at a period that is a divisor of the core's
+(the core at 16 and the far end at 8, say), every marker slot holds a marker and the far end's other
+markers leave as flits. The decoder cannot tell such a marker from a flit that carries the same bits, so
+the lane keeps lock; both ends must be given the same AM_PERIOD. In the other direction (the core at 8 and
+the far end at 16) every second marker slot holds data and lock is lost at the first one.
+
+Reference model
+---------------
+
+The reference model in ``model/`` defines the bit-exact output of the cluster. It is Python 3 with the
+standard library only. ``gf.py`` holds the field tables, ``rs.py`` the encoder and the decoder as the tile
+computes it, ``frame.py`` the bit order of beats, header and flit and the marker codeword, and
+``make_cases.py`` writes the vectors in ``tests/cases``. The decoder follows the tile step by step: the
+syndromes, 30 riBM iterations with the register length taken as described above, the early test, the
+Chien search from position 543 down to 0, and the error value z^30 omega(z) / Lambda_odd(z) with the
+inverse of zero taken as zero. An early-flagged codeword leaves unchanged with a count of 0. Otherwise every
+root is corrected and counted, and the late flag is set when the count differs from L.
+
+A codeword that passes the early test has deg Lambda = L of at most 15, so it has at most 15 roots and the
+4-bit status_count always holds the count. A Lambda that is zero has no degree and counts as early. We
+never saw one, nor a zero lambda_0, in 3,000 random words with 16 to 20 errors.
+
+Test vectors
+~~~~~~~~~~~~
+
+The vectors are text for ``$readmemh``, one 80-bit value a line as 20 hexadecimal digits, and lines
+starting with ``//`` are comments. Each file's first line names the generator and its seed, and
+``python3 model/make_cases.py`` rewrites all of them identically.
+
+=========================  ==================================================================================
+file                       contents
+=========================  ==================================================================================
+tile_rx.hex                535 received codewords, 68 beats each, with a comment naming each one's class
+tile_out.hex               the decoder's output codeword for each, 68 beats
+tile_status.hex            one line a codeword: bit 11 uncorrectable, bit 10 early, bits 9:0 root count
+marker.hex                 the marker codeword, 68 beats
+lane_NAME_cw.hex           24 received codewords of one lane, 68 beats each, a marker at every fourth
+lane_NAME_flits.hex        for each data codeword in order, its 64 flit beats from the decoder output, then
+                           one line with the uncorrectable flag at bit 20 and the header in bits 19:0
+lane_NAME_kind.hex         one line a codeword, 1 for a marker and 0 for data
+=========================  ==================================================================================
+
+The tile set has clean codewords, 8 codewords for each error count from 1 to 15 (with c_543, c_542 or both
+among the positions), 17 with errors in parity only, 3 with all 8 symbols of beat 0 hit, 3 with all 8
+symbols of beat 67 hit, one with 15 errors in the header and parity, and the marker codeword clean and
+with its first beat hit in all 8 symbols. It also has 360 codewords with 16 to 20 random errors and 24
+more whose patterns were chosen because they raise the early flag, which random patterns rarely do.
+
+=====================  =====  =====  ====  =================  =================================
+16 to 20 errors        words  early  late  not flagged        flagged and changed by the output
+=====================  =====  =====  ====  =================  =================================
+random patterns        360    1      359   0                  163
+chosen for early       24     24     0     0                  0
+=====================  =====  =====  ====  =================  =================================
+
+The lanes are ``clean`` (no errors), ``light`` (0 to 7 symbol errors a data codeword), ``full`` (0 to 15)
+and ``heavy`` (0 to 15, and 16 to 20 in about a third of the data codewords, 8 of its 18 flagged). In
+``full`` and ``heavy`` every marker after the first two has 1 to 4 bit errors in its first beat, within the
+lock's tolerance, and decodes to the marker. The lane files hold whole codewords in order; the bench
+applies the bit offset itself.
+
+Marker check
+~~~~~~~~~~~~
+
+The model checks the marker before it writes any vector. Its first 16 bits match at no other offset, even
+with the zeros of the marker message following it. The nearest cyclic shift differs from it in 30 bits.
+A window shifted later, which sees the marker's tail followed by zeros, differs in at least 33 bits, and
+one shifted earlier with zeros in front in at least 31. With arbitrary bits in front, a window shifted by
+1 to 16 bits differs from the marker in at least 26 of the overlapping bits.
+
+Self-test
+~~~~~~~~~
+
+``python3 tests/model_selftest.py`` checks the model against arithmetic of its own: a bitwise field multiply
+against the tables, every inverse, alpha^1023 = 1, the generator's 30 roots, zero syndromes for encoder
+output, correction of 0 to 15 random errors, the register length against k and deg Lambda, the riBM error
+value against the classical Forney value and the true error, the Chien load and step constants in register
+form, the bit order, and the marker. It then decodes every stored vector again and compares. It prints one
+line a check, ends with the number passed and failed, and exits non-zero on any failure. With
+``--bad-input`` it feeds a codeword with one parity bit flipped and a wrong expected output, and it must
+then fail two checks and exit with 1.
+
+Decoder tile (level dec_tile)
+-----------------------------
+
+The tile is the three decoder units, registered at every port, with one fixed latency. It takes aligned
+beats with a first-beat flag and returns, for every beat of every complete codeword, an error beat in the
+same layout, so that the corrected beat is the received beat XOR the error beat. It also returns a status
+per codeword. A codeword is complete when ``in_valid`` is high for 68 consecutive cycles with ``in_first``
+on the first of them only. A new ``in_first`` restarts the codeword, and ``in_valid`` low in mid-codeword
+abandons it without output.
+
+Syndromes
+~~~~~~~~~
+
+The 30 syndromes S_j = r(alpha^j), j = 0 to 29, are updated 8 symbols a cycle by a parallel Horner step,
+S_j <- S_j alpha^(8j) + sum over the beat's symbols of c_(p) alpha^(j (p - p0)), with constant multipliers
+only. Each input bit fans out to about 150 XOR inputs.
+
+Key equation
+~~~~~~~~~~~~
+
+The solver is the reformulated inversionless Berlekamp-Massey algorithm (riBM) with 3t+1 = 46 processing
+elements and one iteration a cycle. Its registers start as delta_i = theta_i = S_i for i = 0 to 29, zero
+for i = 30 to 44, delta_45 = theta_45 = 1, gamma = 1 and k = 0. Each of the 30 iterations computes
+
+- delta_i <- gamma delta_(i+1) + delta_0 theta_i for i = 0 to 45 (delta_46 = 0)
+- if delta_0 is not zero and k >= 0: theta_i <- delta_(i+1), gamma <- delta_0, k <- -k-1
+- otherwise theta and gamma hold and k <- k+1
+
+with the old values on the right. Afterwards the error locator is Lambda(z) = sum of delta_(15+i) z^i,
+i = 0 to 15, and the error evaluator is omega(z) = sum of delta_i z^i, i = 0 to 14. The register length
+L starts at 0 and becomes r + 1 - L in each iteration r (0 to 29) that updates theta. Since k = r - 2L
+holds throughout, L = (30 - k) / 2 after the last iteration, and the hardware takes it from k. Each processing element's critical
+path is one general GF multiplier, an adder and a select; delta_0 and gamma each drive 46 multipliers, so
+they are held in one register copy per group of about 8 elements, and synthesis keeps the copies.
+
+Early flag: after the 30th iteration the codeword is flagged uncorrectable when the degree of Lambda
+differs from L or L exceeds 15. An early flag suppresses every correction of the codeword.
+
+Chien search and Forney
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The search evaluates Lambda, its odd part Lambda_odd and omega at 8 positions a cycle, from position 543
+downward, so group ``k`` covers the positions of beat ``k``. Position ``i`` is a root when
+Lambda(alpha^-i) = 0. Its error value is
+
+    e_i = omega(alpha^-i) F(i) / Lambda_odd(alpha^-i)
+
+where F(i) = alpha^(-30 i) = z^(2t) is the position factor that the riBM's evaluator needs. Lambda and
+omega carry the same scale from the riBM, so no other constant enters. The hardware folds the factor into
+the evaluator's Chien terms: it loads lambda_j alpha^(-543 j) and omega_j alpha^(-543 (j+30)) and steps
+them by alpha^(8 j) and alpha^(8 (j+30)) each cycle, and position m of a group (0 to 7) multiplies term j
+by alpha^(m j) or alpha^(m (j+30)). The reference model checks the formula against the classical Forney
+value on correctable words. The inverse of Lambda_odd is logic, with the inverse of zero taken as zero, and it has a
+pipeline stage of its own. The error value is gated by the root flag and by the early flag.
+
+The search counts the roots over all 544 positions, parity positions included. When the count differs
+from L the codeword is flagged late. A late flag is known only after the last position, so beats already
+sent keep the corrections made on them: every root found is corrected with its Forney value. The
+requirement that an uncorrectable codeword pass unchanged is met only for early-flagged codewords. Deciding
+before the first beat leaves would take a root search of about 85 positions a cycle ahead of the
+corrector; this is an open item (see the design review, and the README's list of open items).
+
+Status
+~~~~~~
+
+=======================  ===========================================================================
+field                    value
+=======================  ===========================================================================
+status_count (4 bits)    roots found and corrected, 0 for an early-flagged codeword
+status_early             early flag
+status_uncorrectable     early flag or late flag
+=======================  ===========================================================================
+
+Cluster top (level rx_cluster)
+------------------------------
+
+======================  ==========================================================================
+unit                    function (per lane unless noted)
+======================  ==========================================================================
+rx port register        rx_data and rx_valid registered at the south edge
+aligner and lock        two-beat window, 80-way shift, registered; marker search; lock state machine;
+                        beat counter modulo 68 and codeword counter modulo AM_PERIOD
+codeword buffer         fakeram7_64x256 behind a wrapper, a ring of 192 beats, three beats a word
+corrector               buffer beat XOR error beat, registered
+deframer                20-bit shift across two corrected beats; header and flit_sof on flit beat 0;
+                        flit_uncorrectable on flit beat 63; marker slots give no flit
+counters                the five counters of the register map, 32 bits, saturating, ungated clock
+lane control            enable and disable sequencing, lane reset, the lane's clock gate
+register block (once)   reg_clk domain; register port; configuration bundle and counter reads
+                        through request/acknowledge crossings
+pass-through (once)     pass_in to pass_out through two kit flip-flops a bit, the second taking the
+                        first's inverted output, on clk, no reset, no logic
+======================  ==========================================================================
+
+Each codeword carries a tag through the tile: marker slot, and locked during all its beats. The deframer
+gives a flit only for a locked codeword that is not a marker slot.
+
+Codeword buffer
+~~~~~~~~~~~~~~~
+
+The SRAM is used as a ring of 192 beats, three beats to a 240-bit word (bits 255:240 unused). A cycle
+counter modulo 3, common to all lanes, gives one slot in three to the write and one to the read, so a
+single-port SRAM serves a write and a read every three cycles. Every aligned beat is written, whatever the
+lock state, and each beat is read back a fixed 103 cycles after it left the aligner: in the cycle after a
+read, position 0 of the word goes straight from rd_out to the corrector, and positions 1 and 2 are held in
+a 160-bit register for the next two cycles. The SRAM drives rd_out only in the cycle after a read (our
+model gives X in every other cycle), so nothing relies on it holding. The slot phase is chosen so that the
+first beat of each word read is the one due at the corrector in the cycle after the read.
+
+The 103-cycle delay spans the tile: beat 0 of a codeword leaves the aligner in cycle -65 (cycle 0 being
+the last beat on rx_data) and its error beat leaves the tile in cycle 38.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the last beat of a codeword is on rx_data, and a stage listed at cycle n
+holds its result during cycle n.
+
+=====  =================================================================
+cycle  stage
+=====  =================================================================
+1      rx port register
+2      aligner output register
+3      tile input register
+4      last syndrome update
+5-34   riBM iterations 1 to 30
+35     Chien load, scaled to start at position 543; early flag
+36     Lambda, Lambda_odd and omega at the first 8 positions
+37     inverse
+38     error values in the tile output register (error beat 0)
+39     corrected beat 0 (its buffer word on rd_out in cycle 38)
+40     corrected beat 1
+41     flit beat 0 in the flit port register
+103    flit beat 62; Chien search of the last 8 positions (36 + 67)
+105    error beat 67 in the tile output register
+106    tile status
+107    flit beat 63 with flit_uncorrectable; marker slot verdict
+=====  =================================================================
+
+The decode latency is 41 cycles against the requirement's 44. The three spare cycles are a reserve: a
+stage is added only where a placed timing report shows the need. The pipeline never stalls, so the latency
+is the same for every flit codeword. Two codewords of a lane complete at least 68 cycles apart, even across
+a relock, so the solver (30 cycles busy) and the Chien unit (68 cycles busy) never overlap. Flit beat 63
+is held for three cycles until the status is in, inside the four idle cycles of each 68. The pass-through
+is exactly 2 cycles.
+
+Clocks, resets and modes
+------------------------
+
+========  ======  ========  ========  ========================================================
+clock     port    func      shift     notes
+========  ======  ========  ========  ========================================================
+clk       clk     0.711 ns  5.0 ns    core; 1.40625 GHz rounded down to a whole picosecond
+reg_clk   reg_clk 5.0 ns    5.0 ns    register port; asynchronous to clk
+========  ======  ========  ========  ========================================================
+
+Every clock in every mode has 10 ps hold and 21 ps setup uncertainty. Every cell and net has 5% derate,
+and the SRAM, which has only a typical timing view, 10%. The timing corners are SS (0.63 V, 100 C) for
+setup and FF for hold. Crossings between clk and reg_clk are bounded to one core period (0.711 ns).
+
+The resets are rst_n (core) and reg_rst_n (register port), active low. Each is taken through a two-stage
+synchronizer into a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. The
+minimum length, the outcome of each reset alone and of both, and the transfers toward a domain in reset
+are given in the Interface of the receive cluster, section "Resets". The pass-through has no reset.
+
+The modes are func (scan_en and test_mode low) and shift (both high, both clocks at 5 ns).
