@@ -1,0 +1,17 @@
+// Integrated clock gate of the kit, enabled in functional mode or by test_enable
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_L gate (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

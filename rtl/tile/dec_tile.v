@@ -1,0 +1,184 @@
+// RS(544,514) decoder tile. Beats are registered, summed into syndromes, solved
+// by the riBM and searched by the Chien and Forney unit, which returns an error
+// beat for every received beat and a status word per codeword. The pipeline never
+// stalls, so error beat 0 leaves 36 clocks after the last beat was presented.
+
+module dec_tile (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        clock_enable,
+    input  wire        in_valid,
+    input  wire        in_first,
+    input  wire [79:0] in_data,
+    output reg         out_valid,
+    output reg         out_first,
+    output reg  [79:0] out_error,
+    output reg         status_valid,
+    output reg  [3:0]  status_count,
+    output reg         status_early,
+    output reg         status_uncorrectable,
+    input  wire        scan_en,
+    input  wire        test_mode,
+    input  wire [3:0]  scan_in,
+    output wire [3:0]  scan_out
+);
+
+    // Tile clock gate, held open in reset because the resets are synchronous
+    wire tile_clk;
+
+    clock_gate tile_gate (
+        .clk         (clk),
+        .enable      (clock_enable || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (tile_clk)
+    );
+
+    // Scan chains are stitched in layout
+    assign scan_out = 4'd0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire scan_unused = scan_en ^ (^scan_in);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Input registers
+    reg        input_valid;
+    reg        input_first;
+    reg [79:0] input_data;
+
+    always @(posedge tile_clk) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+            input_first <= 1'b0;
+        end
+        else begin
+            input_valid <= in_valid;
+            input_first <= in_valid && in_first;
+        end
+    end
+
+    // The first-beat flag clears 300 syndrome bits late in the cycle, so the
+    // syndrome unit gets its own copies, one per five syndromes
+    (* keep *) reg [5:0] syndrome_first;
+
+    always @(posedge tile_clk) begin
+        if (!rst_n)
+            syndrome_first <= 6'd0;
+        else
+            syndrome_first <= {6{in_valid && in_first}};
+    end
+
+    always @(posedge tile_clk) begin
+        if (in_valid)
+            input_data <= in_data;
+    end
+
+    // Codeword tracking; a gap in mid-codeword abandons it
+    reg       codeword_open;
+    reg [6:0] beat_count;
+
+    wire beat_accept = input_valid && (input_first || codeword_open);
+    wire beat_last = input_valid && !input_first && codeword_open && beat_count == 7'd67;
+
+    always @(posedge tile_clk) begin
+        if (!rst_n) begin
+            codeword_open <= 1'b0;
+            beat_count <= 7'd0;
+        end
+        else if (input_valid && input_first) begin
+            codeword_open <= 1'b1;
+            beat_count <= 7'd1;
+        end
+        else if (!input_valid) begin
+            codeword_open <= 1'b0;
+        end
+        else if (codeword_open) begin
+            beat_count <= beat_count + 7'd1;
+            if (beat_count == 7'd67)
+                codeword_open <= 1'b0;
+        end
+    end
+
+    // Units
+    wire [299:0] syndrome_next;
+
+    syndrome u_syndrome (
+        .clk           (tile_clk),
+        .beat_valid    (beat_accept),
+        .beat_first    (syndrome_first),
+        .beat          (input_data),
+        .syndrome_next (syndrome_next)
+    );
+
+    wire [159:0] lambda;
+    wire [149:0] omega;
+    wire [4:0]   length;
+    wire         solved;
+
+    ribm u_ribm (
+        .clk      (tile_clk),
+        .rst_n    (rst_n),
+        .start    (beat_last),
+        .syndrome (syndrome_next),
+        .lambda   (lambda),
+        .omega    (omega),
+        .length   (length),
+        .done     (solved)
+    );
+
+    wire        error_valid;
+    wire        error_first;
+    wire [79:0] error_value;
+    wire        count_done;
+    wire [3:0]  root_count;
+    wire        count_early;
+    wire [4:0]  count_length;
+
+    chien_forney u_chien_forney (
+        .clk          (tile_clk),
+        .rst_n        (rst_n),
+        .load         (solved),
+        .lambda       (lambda),
+        .omega        (omega),
+        .length       (length),
+        .error_valid  (error_valid),
+        .error_first  (error_first),
+        .error_value  (error_value),
+        .count_done   (count_done),
+        .root_count   (root_count),
+        .count_early  (count_early),
+        .count_length (count_length)
+    );
+
+    // Output registers, zero while not valid
+    always @(posedge tile_clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_first <= 1'b0;
+            out_error <= 80'd0;
+        end
+        else begin
+            out_valid <= error_valid;
+            out_first <= error_first;
+            out_error <= error_valid ? error_value : 80'd0;
+        end
+    end
+
+    // Status, held until the next codeword's pulse
+    always @(posedge tile_clk) begin
+        if (!rst_n) begin
+            status_valid <= 1'b0;
+            status_count <= 4'd0;
+            status_early <= 1'b0;
+            status_uncorrectable <= 1'b0;
+        end
+        else begin
+            status_valid <= count_done;
+            if (count_done) begin
+                status_count <= root_count;
+                status_early <= count_early;
+                status_uncorrectable <= count_early || {1'b0, root_count} != count_length;
+            end
+        end
+    end
+
+endmodule
