@@ -51,6 +51,7 @@ module lane_lock (
     reg       beat_marker_slot_q;
     reg       beat_locked_q;
     reg       lock_lost_q;
+    reg       locked_q;
 
     // events
     wire searching = state_q == SEARCH;
@@ -92,6 +93,7 @@ module lane_lock (
             beat_marker_slot_q <= 1'b0;
             beat_locked_q <= 1'b0;
             lock_lost_q <= 1'b0;
+            locked_q <= 1'b0;
         end else begin
             state_q <= state_d;
             candidate_q[0] <= (state_d == SEARCH) & slice_hit;
@@ -115,6 +117,7 @@ module lane_lock (
             beat_marker_slot_q <= advance & (beat_index_q == 7'd0) & slot_due;
             beat_locked_q <= advance & is_locked;
             lock_lost_q <= is_locked & leave;
+            locked_q <= state_d == LOCKED;
         end
     end
 
@@ -138,7 +141,8 @@ module lane_lock (
     assign beat_first = beat_first_q;
     assign beat_marker_slot = beat_marker_slot_q;
     assign beat_locked = beat_locked_q;
-    assign locked = is_locked;
+    // STATUS takes this through a synchronizer, so it must come straight from a flop
+    assign locked = locked_q;
     assign lock_lost = lock_lost_q;
 
 endmodule
