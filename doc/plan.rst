@@ -55,8 +55,9 @@ Lock
 Each lane has three lock states: search, confirm and locked.
 
 In search, every cycle with a valid beat checks all 80 offsets of the two-beat window for an exact match of
-the marker's first 16 bits. The lowest offset that matches becomes the candidate, and in the next cycle the
-whole aligned beat at that offset is compared with the marker. At most 4 of its 80 bits may differ. A
+the marker's first 16 bits. The lowest offset that matches becomes the candidate, and the whole aligned
+beat at that offset is then compared with the marker, three cycles after the window was searched. At most 4
+of its 80 bits may differ. A
 candidate that passes makes that beat beat 0 of a codeword and moves the lane to confirm.
 
 In confirm, the lane counts beats and codewords at the candidate's offset. The first beat of the
@@ -209,8 +210,9 @@ with the old values on the right. Afterwards the error locator is Lambda(z) = su
 i = 0 to 15, and the error evaluator is omega(z) = sum of delta_i z^i, i = 0 to 14. The register length
 L starts at 0 and becomes r + 1 - L in each iteration r (0 to 29) that updates theta. Since k = r - 2L
 holds throughout, L = (30 - k) / 2 after the last iteration, and the hardware takes it from k. Each processing element's critical
-path is one general GF multiplier, an adder and a select; delta_0 and gamma each drive 46 multipliers, so
-they are held in one register copy per group of about 8 elements, and synthesis keeps the copies.
+path is one general GF multiplier, an adder and a select. delta_0 and gamma each drive 46 multipliers, so
+each is held in 12 register copies, one per group of about 4 elements, and synthesis keeps the copies. With
+groups of 8 the solver missed 711 ps by about 80 ps in trial synthesis.
 
 Early flag: after the 30th iteration the codeword is flagged uncorrectable when the degree of Lambda
 differs from L or L exceeds 15. An early flag suppresses every correction of the codeword.
@@ -230,7 +232,10 @@ the evaluator's Chien terms: it loads lambda_j alpha^(-543 j) and omega_j alpha^
 them by alpha^(8 j) and alpha^(8 (j+30)) each cycle, and position m of a group (0 to 7) multiplies term j
 by alpha^(m j) or alpha^(m (j+30)). The reference model checks the formula against the classical Forney
 value on correctable words. The inverse of Lambda_odd is logic, with the inverse of zero taken as zero, and it has a
-pipeline stage of its own. The error value is gated by the root flag and by the early flag.
+pipeline stage of its own. We take it through the norm: inv(a) = a^32 inv(a^33), where a^33 lies in
+GF(2^5), so its inverse is a 32-entry table. The evaluation stage also registers Lambda_odd^32, which is
+linear in the Chien terms; the inverse stage registers omega' Lambda_odd^32 and inv(Lambda_odd^33), and the
+last stage multiplies them. This took the inverse stage from about 666 ps to 630 ps in trial synthesis. The error value is gated by the root flag and by the early flag.
 
 The search counts the roots over all 544 positions, parity positions included. When the count differs
 from L the codeword is flagged late. A late flag is known only after the last position, so beats already
@@ -343,3 +348,34 @@ minimum length, the outcome of each reset alone and of both, and the transfers t
 are given in the Interface of the receive cluster, section "Resets". The pass-through has no reset.
 
 The modes are func (scan_en and test_mode low) and shift (both high, both clocks at 5 ns).
+
+Size and lane count
+-------------------
+
+The first synthesis counted both levels at 12 lanes, with the slow-corner libraries of LVT and RVT cells
+and every register kept as the RTL writes it. The tile is one layout placed once per lane; the top holds
+everything else, with the tiles and SRAMs as macros.
+
+=========================  =========  ===========================================================
+unit                       cells      notes
+=========================  =========  ===========================================================
+syndrome                   5,680      tile, from a run that keeps the units apart
+riBM solver                22,774     tile; 12 copies each of delta_0 and gamma
+Chien search and Forney    13,819     tile
+tile glue                  647        tile input, tracking, output and status
+dec_tile                   42,259     the tile as the flow synthesizes it, 2,558 registers
+lane front end             2,553      per lane: rx register, aligner, marker search, lock
+lane back end              2,068      per lane: buffer control, corrector, deframer
+lane counters              1,000      per lane
+lane control               38         per lane
+pass-through               2,560      2,560 kit flip-flops and nothing else
+register block             1,401      register port, configuration and counter crossings
+rx_cluster at 12 lanes     73,501     with 24 macros
+=========================  =========  ===========================================================
+
+Twelve lanes come to 12 x 42,259 + 73,501 = 580,600 synthesized cells, against the requirement's estimate
+of about 320,000 placed cells. The lane count is set between 8 and 12 to come nearest that figure, which
+is 8: 8 x 42,259 + 49,930 at the top (with 16 macros) = 388,000 synthesized cells, about 21% over the estimate. The
+tile is near the plan's estimate of 43,000, so the overshoot comes from the estimate of 320,000 itself,
+not from a unit that grew. Each level stays within the machine's sign-off capacity of about 110,000
+synthesized cells: the tile at 42,259 and the top at 49,930. LANES is 8 from here on.

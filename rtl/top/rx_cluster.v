@@ -1,6 +1,6 @@
 // Receive cluster: one lane column per lane, the register block and the pass-through
 module rx_cluster #(
-    parameter LANES = 12
+    parameter LANES = 8
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
