@@ -186,7 +186,8 @@ beats with a first-beat flag and returns, for every beat of every complete codew
 same layout, so that the corrected beat is the received beat XOR the error beat. It also returns a status
 per codeword. A codeword is complete when ``in_valid`` is high for 68 consecutive cycles with ``in_first``
 on the first of them only. A new ``in_first`` restarts the codeword, and ``in_valid`` low in mid-codeword
-abandons it without output.
+abandons it without output. The tile registers its reset input before it reaches the units, because it
+drives about 2,500 registers, so a reset acts one cycle after rst_n falls and ends one cycle after it rises.
 
 Syndromes
 ~~~~~~~~~
@@ -275,6 +276,10 @@ register block (once)   reg_clk domain; register port; configuration bundle and 
 pass-through (once)     pass_in to pass_out through two kit flip-flops a bit, the second taking the
                         first's inverted output, on clk, no reset, no logic
 ======================  ==========================================================================
+
+The lane reset and the core reset reach each band of a lane (front end, back end, counters) through a
+register of its own in that band, because the bands lie a tile's height apart; so does every counter
+event. Each therefore acts one cycle later than at its source, which no port can see.
 
 Each codeword carries a tag through the tile: marker slot, and locked during all its beats. The deframer
 gives a flit only for a locked codeword that is not a marker slot.

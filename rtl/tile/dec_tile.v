@@ -23,15 +23,28 @@ module dec_tile (
     output wire [3:0]  scan_out
 );
 
+    // Local reset copies
+    // The reset port reaches about 2,500 synchronous resets, more than a port budget leaves time
+    // for, so each part of the tile takes it from a register of its own, one cycle later.
+    (* keep *) reg reset_tile_n;
+    (* keep *) reg reset_solver_n;
+    (* keep *) reg reset_search_n;
+
     // Tile clock gate, held open in reset because the resets are synchronous
     wire tile_clk;
 
     clock_gate tile_gate (
         .clk         (clk),
-        .enable      (clock_enable || !rst_n),
+        .enable      (clock_enable || !rst_n || !reset_tile_n),
         .test_enable (test_mode),
         .gated_clk   (tile_clk)
     );
+
+    always @(posedge tile_clk) begin
+        reset_tile_n <= rst_n;
+        reset_solver_n <= rst_n;
+        reset_search_n <= rst_n;
+    end
 
     // Scan chains are stitched in layout
     assign scan_out = 4'd0;
@@ -46,7 +59,7 @@ module dec_tile (
     reg [79:0] input_data;
 
     always @(posedge tile_clk) begin
-        if (!rst_n) begin
+        if (!reset_tile_n) begin
             input_valid <= 1'b0;
             input_first <= 1'b0;
         end
@@ -61,7 +74,7 @@ module dec_tile (
     (* keep *) reg [5:0] syndrome_first;
 
     always @(posedge tile_clk) begin
-        if (!rst_n)
+        if (!reset_tile_n)
             syndrome_first <= 6'd0;
         else
             syndrome_first <= {6{in_valid && in_first}};
@@ -80,7 +93,7 @@ module dec_tile (
     wire beat_last = input_valid && !input_first && codeword_open && beat_count == 7'd67;
 
     always @(posedge tile_clk) begin
-        if (!rst_n) begin
+        if (!reset_tile_n) begin
             codeword_open <= 1'b0;
             beat_count <= 7'd0;
         end
@@ -116,7 +129,7 @@ module dec_tile (
 
     ribm u_ribm (
         .clk      (tile_clk),
-        .rst_n    (rst_n),
+        .rst_n    (reset_solver_n),
         .start    (beat_last),
         .syndrome (syndrome_next),
         .lambda   (lambda),
@@ -135,7 +148,7 @@ module dec_tile (
 
     chien_forney u_chien_forney (
         .clk          (tile_clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_search_n),
         .load         (solved),
         .lambda       (lambda),
         .omega        (omega),
@@ -151,7 +164,7 @@ module dec_tile (
 
     // Output registers, zero while not valid
     always @(posedge tile_clk) begin
-        if (!rst_n) begin
+        if (!reset_tile_n) begin
             out_valid <= 1'b0;
             out_first <= 1'b0;
             out_error <= 80'd0;
@@ -165,7 +178,7 @@ module dec_tile (
 
     // Status, held until the next codeword's pulse
     always @(posedge tile_clk) begin
-        if (!rst_n) begin
+        if (!reset_tile_n) begin
             status_valid <= 1'b0;
             status_count <= 4'd0;
             status_early <= 1'b0;

@@ -65,6 +65,11 @@ module deframer (
 
     wire [79:0] corrected = direct_select ? corrected_direct_q : corrected_held_q;
 
+    // Each corrected register is compared with the marker on its own, so that the select, which
+    // has a wide fanout, comes only after the compare.
+    wire direct_is_marker = corrected_direct_q == MARKER;
+    wire held_is_marker = corrected_held_q == MARKER;
+
     // corrected beat position
     // Position p is corrected beat p of the codeword, on the registers 1 + p cycles after error beat 0.
     wire start = tile_out_valid & tile_out_first;
@@ -88,7 +93,7 @@ module deframer (
         position_q <= position_d;
         previous_q <= corrected;
         if (active_q & (position_q == 7'd0))
-            is_marker_q <= corrected == MARKER;
+            is_marker_q <= direct_select ? direct_is_marker : held_is_marker;
         if (active_q & (position_q == LAST_FLIT_POSITION))
             last_flit_q <= {previous_q[59:0], corrected[79:60]};
     end

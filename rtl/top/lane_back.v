@@ -31,6 +31,15 @@ module lane_back (
     output        flit_idle
 );
 
+    // Local reset
+    // The lane reset spans both bands of the lane, so each band takes it from a register of
+    // its own, one cycle later.
+    (* keep *) reg reset_local_n;
+
+    always @(posedge clk) begin
+        reset_local_n <= rst_n;
+    end
+
     localparam [6:0] LAST_BEAT = 7'd67;
 
     reg        open_q;
@@ -59,7 +68,7 @@ module lane_back (
     wire complete_marker_slot = complete & open_marker_slot_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_local_n) begin
             open_q <= 1'b0;
         end else begin
             open_q <= (beat_valid & beat_first) | (continues & ~complete);
@@ -83,7 +92,7 @@ module lane_back (
     wire deframe_flit_d = tile_start ? decode_flit_q : (deframe_flit_q & ~tile_status_valid);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_local_n) begin
             decode_flit_q <= 1'b0;
             decode_marker_slot_q <= 1'b0;
             deframe_flit_q <= 1'b0;
@@ -106,7 +115,7 @@ module lane_back (
 
     codeword_buffer u_buffer (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_local_n),
         .beat_data      (beat_data),
         .ram_enable     (ram_enable),
         .ram_write      (ram_write),
@@ -129,7 +138,7 @@ module lane_back (
 
     deframer u_deframer (
         .clk                       (clk),
-        .rst_n                     (rst_n),
+        .rst_n                     (reset_local_n),
         .direct_beat               (direct_beat),
         .held_beat                 (held_beat),
         .direct_select             (direct_select),

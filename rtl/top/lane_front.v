@@ -22,6 +22,15 @@ module lane_front (
     output        lock_lost
 );
 
+    // Local reset
+    // The lane reset spans both bands of the lane, so each band takes it from a register of
+    // its own, one cycle later.
+    (* keep *) reg reset_local_n;
+
+    always @(posedge clk) begin
+        reset_local_n <= rst_n;
+    end
+
     reg [79:0] rx_data_q;
     reg        rx_valid_q;
     reg [79:0] older_q;
@@ -43,7 +52,7 @@ module lane_front (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_local_n) begin
             rx_valid_q <= 1'b0;
             older_valid_q <= 1'b0;
         end else begin
@@ -81,7 +90,7 @@ module lane_front (
 
     lane_lock u_lock (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (reset_local_n),
         .newest_valid          (rx_valid_q),
         .slice_hit             (slice_hit),
         .slice_offset          (slice_offset),

@@ -138,8 +138,14 @@ module dec_tile_tb;
   int accept_index = -1;
   bit accept_ordered = 1'b0;
 
+  // The tile registers its reset, so a reset acts one cycle after rst_n changes.
+  logic reset_previous_n = 1'b0;
+
   task automatic accept_inputs();
-    if (!rst_n) begin
+    logic reset_n;
+    reset_n = reset_previous_n;
+    reset_previous_n = rst_n;
+    if (!reset_n) begin
       accept_beats = 0;
       pending.delete();
       status_known = 1'b0;
