@@ -293,11 +293,19 @@ class Checker:
             lef_paths += found
         self.macros, self.sites = read_lef(lef_paths)
         self.chain_report = arguments.chains or inputs.get("chain_report")
+        self.open = 0
+        self.listed = set()
+        self.pending = read_pending(arguments.pending, arguments.level) if arguments.pending else set()
 
     def result(self, name, ok, figure, reason=""):
+        key = "floorplan.%s.%s" % (self.arguments.level, name)
         if ok:
             self.passed += 1
             print("PASS %s %s" % (name, figure))
+        elif key in self.pending:
+            self.open += 1
+            self.listed.add(key)
+            print(("OPEN %s %s %s (listed as %s)" % (name, figure or "-", reason, key)).rstrip())
         else:
             self.failed += 1
             print(("FAIL %s %s %s" % (name, figure or "-", reason)).rstrip())
@@ -679,6 +687,18 @@ def footprint(component, master):
     return (x, y, x + master["width"], y + master["height"])
 
 
+def read_pending(path, level):
+    # Rows of our own checks have keys without a colon; this check owns floorplan.LEVEL.TARGET.
+    prefix = "floorplan.%s." % level
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#") and words[0].startswith(prefix):
+                keys.add(words[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of one level.")
     parser.add_argument("--level", required=True)
@@ -688,6 +708,7 @@ def main():
     parser.add_argument("--targets", required=True, help="the level's targets (TOML)")
     parser.add_argument("--lef", action="append", help="a hardened block's LEF, in place of the targets' list")
     parser.add_argument("--chains", help="scan chain report, one line per chain: name clock length")
+    parser.add_argument("--pending", help="list of open items; a failure listed there is reported as open")
     arguments = parser.parse_args()
 
     with open(arguments.targets, "rb") as handle:
@@ -767,7 +788,11 @@ def main():
     else:
         checker.result("scan_chains", False, "-", "cannot run without the floorplan")
 
-    print("%d passed, %d failed" % (checker.passed, checker.failed))
+    # A listed row under which nothing fails must be removed.
+    for key in sorted(checker.pending - checker.listed):
+        checker.result(key.split(".", 2)[2], False, "-", "listed as %s but passes or was not run" % key)
+
+    print("%d passed, %d failed, %d open" % (checker.passed, checker.failed, checker.open))
     return 1 if checker.failed else 0
 
 

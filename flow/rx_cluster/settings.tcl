@@ -1,0 +1,26 @@
+# Receive cluster top settings, by stage of the flow
+
+# Floorplan: lane columns of one channel and one tile, the register block's strip at the west end
+set CHANNEL_WIDTH 10.0
+set SRAM_PIN_ESCAPE 8.0
+set REGISTER_STRIP_MIN 20.0
+set REGISTER_UTILIZATION 25
+set CORE_MARGIN 2.16
+set MACRO_HALO 1.08
+set TAPCELL_DISTANCE 25
+
+# Power grid: M8 and M9 mesh, M5 straps over the top's rows and the SRAMs
+set PDN_STRAP_LAYERS {M5 M8 M9}
+set M5_STRAP_PITCH 10.8
+set M8_STRAP_WIDTH 1.6
+set M8_STRAP_PITCH 10.0
+set M9_STRAP_WIDTH 1.6
+set M9_STRAP_PITCH 8.0
+set BUMP_PITCH 40.0
+set BUMP_SIZE 16.0
+
+# Placement and routing
+set PORT_FENCE_DENSITY 0.6
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set PLACE_DENSITY 0.60

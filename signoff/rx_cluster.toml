@@ -1,0 +1,79 @@
+# Receive cluster sign-off configuration
+include = "signoff/rx_cluster.limits.toml"
+design = "designs/rx_cluster.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rx_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rx_cluster/shift.sdc"]
+
+[files]
+synth = "build/rx_cluster/synth.v"
+def = "build/rx_cluster/final.def"
+gds = "build/rx_cluster/final.gds"
+
+# Scan ports are idle in function mode, but timed like every port, at half the core period
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_pct = [0, 50]
+
+# Macros: the decoder tile, hardened at its own level, and the codeword buffer SRAM
+[[macro]]
+name = "dec_tile"
+lef = "build/dec_tile/dec_tile.lef"
+gds = "build/dec_tile/final.gds"
+lib = { slow = "build/dec_tile/dec_tile_slow.lib", typical = "build/dec_tile/dec_tile_typical.lib", fast = "build/dec_tile/dec_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each taken by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers' flops are links of the scan chains"
+
+# Register port handshake, reg_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request*", "u_regs.read_request*", "u_reg_reset.u_stage2"]
+reason = "request levels and the register port's reset, each into a two-flop synchronizer of the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_am_period*", "u_regs.config_lane_enable*", "u_regs.read_lane*", "u_regs.read_index*"]
+reason = "configuration bundle and read request fields, held while their request is up and taken only once the request has passed its synchronizer"
+
+# Register port handshake, clk to reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_acknowledge*", "u_reader.read_acknowledge*", "u_core_reset.u_stage2", "lane*.u_front.u_lock.locked_q*"]
+reason = "acknowledge levels, the core's reset and each lane's lock status, each into a two-flop synchronizer of the register block"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reader.read_data*"]
+reason = "read data, held while the read acknowledge is up and taken only once the acknowledge has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
