@@ -109,8 +109,14 @@ $(TOP)/placed.png: $(TOP)/picture.stamp
 
 top: $(TOP)/placed.odb $(TOP)/placed.png
 
+# Pictures for the documents, scaled down by averaging so that placed cells show as grey
+doc-pictures: $(TILE)/placed.png $(TOP)/placed.png
+	mkdir -p doc/pictures
+	convert $(TOP)/placed.png -filter Box -resize 1000x -colors 64 doc/pictures/rx_cluster_placed.png
+	convert $(TILE)/placed.png -filter Box -resize 300x -colors 64 doc/pictures/dec_tile_placed.png
+
 # Checks of the placed levels
-.PHONY: early-top floorplan-check model-test bench-check early-check ci
+.PHONY: doc-pictures early-top floorplan-check floorplan-selftest model-test bench-check early-check ci
 early-top: $(TOP)/placed.def
 	signoff run signoff/rx_cluster.toml --early $(TOP)/placed.def
 
@@ -120,8 +126,16 @@ floorplan-check: $(TILE)/floorplan.def $(TILE)/placed.def $(TOP)/floorplan.def $
 	python3 checks/floorplan_targets.py --level rx_cluster --def $(TOP)/floorplan.def --placed $(TOP)/placed.def \
 	  --settings flow/rx_cluster/settings.tcl --targets checks/targets/rx_cluster.toml --pending signoff/pending
 
+floorplan-selftest: $(TILE)/floorplan.def $(TOP)/floorplan.def
+	bash checks/selftest_floorplan.sh dec_tile
+	bash checks/selftest_floorplan.sh rx_cluster
+
 model-test:
 	python3 tests/model_selftest.py
+
+# Continuous integration: the model, sign-off's function checks, both levels at full size as far as
+# the flow goes, sign-off's early checks on the placed levels, and our own floorplan and scan targets
+ci: model-test bench-check tile top early-check floorplan-check floorplan-selftest
 
 # Sign-off's function checks, each level in a folder of its own
 CHECKS ?= lock,design,bench,mutants

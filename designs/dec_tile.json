@@ -54,8 +54,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/dec_tile/func.sdc",
-      "constraints/dec_tile/shift.sdc"
+      "constraints/dec_tile/func.sdc"
     ]
   },
   "goal": {

@@ -77,8 +77,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rx_cluster/func.sdc",
-      "constraints/rx_cluster/shift.sdc"
+      "constraints/rx_cluster/func.sdc"
     ]
   },
   "goal": {

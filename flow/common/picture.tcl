@@ -10,5 +10,6 @@ foreach macro_lef $::env(MACRO_LEFS) {
 }
 read_def $out/$::env(STAGE).def
 
-# The supply mesh would cover everything else
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$::env(STAGE).png
+# The supply mesh would cover everything else. The picture is drawn large, since a cell is less than a
+# pixel at a small size, and scaled down for the documents.
+save_image -width 4800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$::env(STAGE).png

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something, newest last. Slack is at the slow corner (SS, 5% derate,
+21 ps setup uncertainty) with placement parasitics unless the stage says otherwise. Hold is not timed
+before the clock tree. Area is the standard-cell area of the level in um2 (macros left out).
+
+==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
+run                         commit    level       stage       WNS ps    TNS ps    hold ps   ovfl   DRC     area
+==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
+first-synthesis (12 lanes)  cbc8b55   dec_tile    synthesis   est. +3   n/a       n/a       n/a    n/a     4,518
+first-synthesis (12 lanes)  4a18888   rx_cluster  synthesis   est. -17  n/a       n/a       n/a    n/a     9,864
+first-placement             4a18888   dec_tile    placement   -32.3     -2,157    n/a       n/a    n/a     4,444
+first-placement (8 lanes)   4a18888   rx_cluster  placement   -152.7    n/a       n/a       n/a    n/a     n/a
+band-registers              c16da7f   dec_tile    placement   +25.9     0         n/a       n/a    n/a     4,441
+band-registers              c16da7f   rx_cluster  placement   +33.3     0         n/a       n/a    n/a     7,252
+==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
+
+Records: first-synthesis.rst, first-placement.rst.
