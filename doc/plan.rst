@@ -354,6 +354,72 @@ are given in the Interface of the receive cluster, section "Resets". The pass-th
 
 The modes are func (scan_en and test_mode low) and shift (both high, both clocks at 5 ns).
 
+Floorplan
+---------
+
+The tile is hardened once and placed once per lane. Its width is set by the lane pitch at the top and
+its height by its cell area: 4,441 um2 of synthesized cells at 66% of the core give a core of 6,730 um2,
+so a 52.0 um wide tile is 134.46 um tall (491 rows of 0.27 um). Its inputs (in_*, clock_enable, rst_n,
+clk) are on its south edge and its outputs on its north edge, on M4 and M5, with the scan ports on its
+east edge. It routes on M2 to M5.
+
+The top is 2:1 with its long edges north and south. The lane pitch is the larger of the tile width plus
+one channel (52.0 + 10.0 um) and the SRAM width plus 8 um of pin escape (33.25 + 8 um), rounded up to
+the macro grid of 0.432 x 2.160 um: 62.208 um, which leaves channels of 10.208 um (at most 12 um is
+allowed). The width is the register block's strip at the west end (20.304 um), eight lane columns and
+the core margins, 532.656 um, and the height half of it, 266.220 um.
+
+=========================  ==================  ====================================================
+band (south to north)      height              contents
+=========================  ==================  ====================================================
+south band                 25.9 um             rx port registers, aligner, marker search, lock, the
+                                               pass-through's second stage at the south edge
+tile row                   134.46 um           eight tiles, all R0, with a channel west of each
+gap                        27.5 um             lane back end: buffer control, corrector, deframer,
+                                               counters; hold buffers at the SRAM pins
+SRAM row                   46.8 um             one fakeram7_64x256 per lane, R0, over the east part
+                                               of its tile, pins on its west edge facing the logic
+north band                 27.2 um             flit port registers, the pass-through's first stage
+=========================  ==================  ====================================================
+
+Data flows south to north in every lane column. Each lane's rx pins lie under its tile and its flit pins
+above it; pass_in[i] and pass_out[i] stand at exactly the same x, spread over the width and interleaved
+with the lane pins, on M5 and M7. The register port is on the west edge and the test ports on the east
+edge; clk and rst_n enter at the middle of the south edge. The 80-bit write data of each lane climbs its
+channel, the only lane bus that crosses the tile row. The tiles route on M1 to M5, so the top crosses
+them on M6 and M7, and the pass-through runs straight on M7. Every macro has a 1.08 um keep-out. The
+port registers and the pass-through stages sit in fences of rows along the north and south edges, and
+the register block in the west strip, because without them the placer drew them 40 to 130 um up the
+channels.
+
+Clock and power distribution
+----------------------------
+
+The core clock enters at the middle of the south edge and runs east and west on a trunk below the tile
+row, with one tap per lane column feeding the tile's clock pin, the south band and, through the
+channel, the north band. The tree is balanced against the tile's own insertion delay from its timing
+view, and the SRAM clock pins hang on the register tree. reg_clk feeds the register block alone.
+
+Each tile has M1 and M2 rails along its rows and M5 straps 5.4 um apart as its supply pins. The top has
+M1 and M2 rails in its own rows, M5 straps every 10.8 um over its rows and over the SRAMs (whose supply
+pins are M4 straps), and a mesh of 1.6 um M8 and M9 stripes, 10 um and 8 um apart per rail. M8 crosses
+the tiles, so a via stack lands on every tile strap at least every 10 um. Power comes from the switch
+die's bumps, 16 um pads on a 40 um pitch for each rail, VDD and VSS offset by 20 um in both directions;
+each pad is given to sign-off as points on the M9 straps under it, so the thin M9 is not read as fed
+along its whole length. The 3% static drop is shared as 1% in the tile and 2% at the top, with 3 mW per
+SRAM, and the tile's own run is fed at the stack landing points.
+
+Test
+----
+
+Every flip-flop is a kit scan flip-flop (SDFHx1), swapped in after the floorplan, except the
+pass-through's kit flip-flops, which the RTL instantiates. The kit's scan flops have only an inverting
+output, so chains may invert. Each tile has four chains, stitched by location inside it and declared as
+ports in its RTL. The top has its own chains per lane column with the tile chains spliced in, and
+chains of their own for the pass-through and the register block: 36 chains at 8 lanes. Chains never mix
+clocks without a lockup latch, never end on a synchronizer's first stage, and hold at most about 1,000
+flops. scan_en gets a buffer tree, and test_mode opens every clock gate.
+
 Size and lane count
 -------------------
 
