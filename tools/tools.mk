@@ -31,3 +31,10 @@ endef
 .PHONY: tools-check
 tools-check:
 	@gatesyn --version && laypnr --version
+
+# Simulator, for the scan shift and four-state runs of the netlists: four states with every register
+# and memory from X, and the cell models' timing paths and checks off. $(SIMULATE) runs the file list
+# $LIST with the bench top $TOP, both set by the caller, and takes plusargs after it.
+SIM_THREADS ?= 4
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIMULATE = poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps --seed 1 -f "$$LIST" --top "$$TOP"
