@@ -133,6 +133,8 @@ floorplan-selftest: $(TILE)/floorplan.def $(TOP)/floorplan.def
 model-test:
 	python3 tests/model_selftest.py
 
+include checks/sims.mk
+
 # Continuous integration: the model, sign-off's function checks, both levels at full size as far as
 # the flow goes, sign-off's early checks on the placed levels, and our own floorplan and scan targets
 ci: model-test bench-check tile top early-check floorplan-check floorplan-selftest
