@@ -145,7 +145,7 @@ n    name                    counts
 1    UNCORRECTABLE           flit codewords flagged uncorrectable
 2    CORRECTED_SYMBOLS       symbols corrected in flit codewords that are not flagged uncorrectable
 3    LOCK_LOSSES             transitions from locked to search, whatever the cause, except a reset
-4    MARKERS                 marker slots whose decoded first beat equals the marker
+4    MARKERS                 marker slots judged good (decoded first beat equals the marker) while locked
 ===  ======================  ===========================================================================
 
 A counter is updated in the cycle in which the codeword's status is known, which is the cycle in which its

@@ -26,8 +26,7 @@ module deframer (
     output        verdict_uncorrectable,
     output        count_corrected_codeword,
     output        count_uncorrectable,
-    output [3:0]  count_symbols,
-    output        count_marker
+    output [3:0]  count_symbols
 );
 
     localparam [79:0] MARKER = 80'hC16821E29B5D3A0F7C94;
@@ -53,7 +52,6 @@ module deframer (
     reg        count_corrected_codeword_q;
     reg        count_uncorrectable_q;
     reg [3:0]  count_symbols_q;
-    reg        count_marker_q;
 
     // corrector
     // The SRAM's read data has only this XOR before its register, because its clock-to-output is long.
@@ -133,7 +131,6 @@ module deframer (
             count_corrected_codeword_q <= 1'b0;
             count_uncorrectable_q <= 1'b0;
             count_symbols_q <= 4'd0;
-            count_marker_q <= 1'b0;
         end else begin
             verdict_valid_q <= marker_status;
             verdict_good_q <= marker_good;
@@ -141,7 +138,6 @@ module deframer (
             count_corrected_codeword_q <= flit_status & ~tile_status_uncorrectable & (tile_status_count != 4'd0);
             count_uncorrectable_q <= flit_status & tile_status_uncorrectable;
             count_symbols_q <= (flit_status & ~tile_status_uncorrectable) ? tile_status_count : 4'd0;
-            count_marker_q <= marker_good;
         end
     end
 
@@ -156,6 +152,5 @@ module deframer (
     assign count_corrected_codeword = count_corrected_codeword_q;
     assign count_uncorrectable = count_uncorrectable_q;
     assign count_symbols = count_symbols_q;
-    assign count_marker = count_marker_q;
 
 endmodule

@@ -27,7 +27,6 @@ module lane_back (
     output        count_corrected_codeword,
     output        count_uncorrectable,
     output [3:0]  count_symbols,
-    output        count_marker,
     output        flit_idle
 );
 
@@ -160,8 +159,7 @@ module lane_back (
         .verdict_uncorrectable     (verdict_uncorrectable),
         .count_corrected_codeword  (count_corrected_codeword),
         .count_uncorrectable       (count_uncorrectable),
-        .count_symbols             (count_symbols),
-        .count_marker              (count_marker)
+        .count_symbols             (count_symbols)
     );
 
     assign flit_idle = flit_idle_q;

@@ -19,7 +19,8 @@ module lane_front (
     output        beat_marker_slot,
     output        beat_locked,
     output        locked,
-    output        lock_lost
+    output        lock_lost,
+    output        marker_good
 );
 
     // Local reset
@@ -108,7 +109,8 @@ module lane_front (
         .beat_marker_slot      (beat_marker_slot),
         .beat_locked           (beat_locked),
         .locked                (locked),
-        .lock_lost             (lock_lost)
+        .lock_lost             (lock_lost),
+        .marker_good           (marker_good)
     );
 
     assign beat_data = beat_data_q;

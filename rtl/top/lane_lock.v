@@ -24,7 +24,8 @@ module lane_lock (
     output        beat_marker_slot,
     output        beat_locked,
     output        locked,
-    output        lock_lost
+    output        lock_lost,
+    output        marker_good
 );
 
     localparam [1:0] SEARCH = 2'd0;
@@ -51,6 +52,7 @@ module lane_lock (
     reg       beat_marker_slot_q;
     reg       beat_locked_q;
     reg       lock_lost_q;
+    reg       marker_good_q;
     reg       locked_q;
 
     // events
@@ -93,6 +95,7 @@ module lane_lock (
             beat_marker_slot_q <= 1'b0;
             beat_locked_q <= 1'b0;
             lock_lost_q <= 1'b0;
+            marker_good_q <= 1'b0;
             locked_q <= 1'b0;
         end else begin
             state_q <= state_d;
@@ -117,6 +120,7 @@ module lane_lock (
             beat_marker_slot_q <= advance & (beat_index_q == 7'd0) & slot_due;
             beat_locked_q <= advance & is_locked;
             lock_lost_q <= is_locked & leave;
+            marker_good_q <= is_locked & verdict_valid & verdict_good;
             locked_q <= state_d == LOCKED;
         end
     end
@@ -144,5 +148,6 @@ module lane_lock (
     // STATUS takes this through a synchronizer, so it must come straight from a flop
     assign locked = locked_q;
     assign lock_lost = lock_lost_q;
+    assign marker_good = marker_good_q;
 
 endmodule

@@ -200,7 +200,8 @@ module rx_cluster #(
                 .beat_marker_slot      (beat_marker_slot),
                 .beat_locked           (beat_locked),
                 .locked                (locked[l]),
-                .lock_lost             (lock_lost)
+                .lock_lost             (lock_lost),
+                .marker_good           (count_marker)
             );
 
             dec_tile u_tile (
@@ -248,7 +249,6 @@ module rx_cluster #(
                 .count_corrected_codeword  (count_corrected_codeword),
                 .count_uncorrectable       (count_uncorrectable),
                 .count_symbols             (count_symbols),
-                .count_marker              (count_marker),
                 .flit_idle                 (flit_idle)
             );
 
