@@ -89,6 +89,8 @@ $(TILE)/placed.png: $(TILE)/picture.stamp
 
 tile: $(TILE)/placed.odb $(TILE)/placed.png $(TILE)/dec_tile.lef
 
+include flow/dec_tile/rules.mk
+
 # Top level, with the tiles and SRAMs as macros
 TOP := $(BUILD)/rx_cluster
 $(eval $(call layout_stage,rx_cluster,floorplan,floorplan,$(TOP)/synth.v,flow/common/pins.tcl flow/rx_cluster/settings.tcl flow/rx_cluster/macros.tcl flow/rx_cluster/pins.tcl $(rx_cluster_MACRO_LEFS)))

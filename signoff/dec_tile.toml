@@ -23,8 +23,12 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["in_*", "clock_enable", "rst_n"]
+name = "in_*"
 input_pct = [0, 60]
+
+[[timing.port]]
+name = ["clock_enable", "rst_n"]
+input_pct = [0, 50]
 
 [[timing.port]]
 name = ["out_*", "status_*"]

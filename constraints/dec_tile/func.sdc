@@ -24,10 +24,17 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Beats and controls from the top's aligner and reset registers, over a short wire
-set inputs [get_ports {in_valid in_first in_data[*] clock_enable rst_n}]
+# Beats from the top's aligner register, over a short wire
+set inputs [get_ports {in_valid in_first in_data[*]}]
 set_input_delay {*}$outside -max [expr {0.6 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# Clock gate enable and reset from the top's lane control registers
+# Both reach the tile's clock gates, which see the clock earlier than the registers and fan the
+# enable out to over a hundred gate copies, so they keep half the period inside the tile.
+set controls [get_ports {clock_enable rst_n}]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $controls
+set_input_delay {*}$outside -min 0 $controls
 
 # Error beats and status to the top's corrector and the wire to the north band
 set outputs [get_ports {out_valid out_first out_error[*] status_*}]
