@@ -64,8 +64,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=correctable",
+      "+test=uncorrectable",
+      "+test=offsets",
+      "+test=counters",
+      "+test=markers",
+      "+test=lane_enable",
+      "+test=config_reset",
+      "+test=resets",
+      "+test=late_verdicts"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rs.py",
