@@ -26,7 +26,8 @@ First review
      - Every lane gate is open while the core reset is asserted. Disable is a lane reset with the gate
        open, then the gate closes, at a flit boundary. Enable opens the gate with the reset held.
        Counters stay on the ungated clock.
-     - top bench, run ``test=lane_enable``
+     - top bench, run ``test=lane_enable``: lane 5 disabled in mid-traffic, rst_n pulsed for 20 ns
+       while it is disabled, counters read zero, enabled again, relock and bit-exact flits
    * - R2
      - Configuration lost or torn when one domain is reset: AM_PERIOD written during core reset returns
        to its default in the core; a register-port reset in mid-transfer delivers a mix of old and new
@@ -36,7 +37,9 @@ First review
        register that has no reset and never changes while a transfer is open. Lanes stay in search
        until the first bundle. Writes are acknowledged in the register clock domain; STATUS shows the
        core out of reset and the bundle applied. Each reset lasts at least 20 ns.
-     - top bench, runs ``test=config_reset`` and ``test=resets``
+     - top bench, runs ``test=config_reset`` (AM_PERIOD written in core reset, reg_rst_n in 12 steps
+       across a transfer, requests at the reset's end) and ``test=resets`` (rst_n in 12 steps, both
+       resets together at 20 ns)
    * - R3
      - Markers tracked by the counter alone: AM_PERIOD rewritten on one side drops data codewords without
        a flag, and a far end at half the core's period sends markers out as flits.
@@ -45,27 +48,31 @@ First review
        search, and AM_PERIOD is at least 2. Changed by case S3 below: a marker pattern in a slot where
        none is due is delivered as a flit, so a far end at a divisor of the core's period is not
        detected; the specification states this.
-     - top bench, run ``test=markers``
+     - top bench, run ``test=markers``: data in a due slot, the far end alone moved from 4 to 8, the
+       core alone moved from 4 to 8 with every other far-end marker leaving as a flit
    * - R4
      - A full 80-bit marker compare at every offset costs 2,400 cells a lane (12,800 with tolerance),
        taking the top past the sign-off capacity; the estimate also left out the SRAM hold buffers.
      - serious
      - Exact 16-bit slice at all 80 offsets, then the full marker with tolerance once at the candidate.
-     - first synthesis (cells per unit in the specification); top bench, run ``test=offsets``
+     - first synthesis (cells per unit in the specification); top bench, run ``test=offsets`` (lock
+       from offsets 0, 1, 40 and 79 within 616 cycles)
    * - R5
      - The late uncorrectable flag is the normal case: about 41% of flagged flits leave with a symbol
        changed; at a repeated root the value depends on the inverse of zero.
      - moderate
      - The output is defined exactly (every found root corrected with its Forney value, inverse of zero
        taken as zero) and the departure from "passes unchanged" is an open item.
-     - tile bench and top bench, 16 to 20 errors in volume, bit-exact; open item in the README
+     - tile bench (384 codewords) and top bench, run ``test=uncorrectable`` (flag on flit beat 63 in
+       cycle 107), bit-exact; open item in the README
    * - R6
      - rd_out assumed to hold for three cycles; the kit's FakeRAM models drive it only in the cycle after
        a read.
      - moderate
      - Position 0 goes from rd_out to the corrector in the cycle after the read; positions 1 and 2 are
        captured. Our SRAM model gives X in every other cycle.
-     - top bench (no X on flit_data while flit_valid is high), gate simulation with the same model
+     - top bench, every run (no X on flit_data while flit_valid is high, in the simulator's four
+       states), and our four-state netlist simulation with the same model
    * - R7
      - IR-drop shares do not close with one feed point per bump, and the drop along the tile's M5 straps
        is counted at neither level.
@@ -78,7 +85,8 @@ First review
      - Error counters saturate in minutes at a pre-FEC BER of 2.4e-4.
      - moderate
      - A snapshot clears the counter in the same cycle and keeps that cycle's count.
-     - top bench, run ``test=counters``
+     - top bench, run ``test=counters``: reads 0 to 59 cycles before a predicted increment, sums
+       compared exactly
    * - R9
      - A plain two-stage register maps to 2,560 inverters on ASAP7, whose scan flops have only QN.
      - minor
@@ -88,12 +96,14 @@ First review
      - With the window taken from the older beat, offset 0 gives 42 cycles and the others 41.
      - minor
      - The aligned beat always ends in the newest raw beat.
-     - top bench, run ``test=offsets``
+     - top bench: offset 0 in run ``test=correctable`` and offset 79 in ``test=uncorrectable`` both
+       give 41 cycles
    * - R11
      - Latency on every codeword cannot be seen for markers, which give no flit.
      - minor
      - Latency is measured on every flit codeword; markers are checked through the MARKERS counter.
-     - top bench, every run
+     - top bench, every run (latency measured on every flit codeword; MARKERS checked in
+       ``test=markers`` and ``test=late_verdicts``)
    * - R12
      - The SRAM, which has only a typical view, had 5% derate; sign-off wants 10%.
      - minor
@@ -124,7 +134,7 @@ Second review
      - serious
      - Marker slots are judged after decoding, on the corrected first beat. Lock is lost at once only
        when the codeword decodes and is not the marker; an uncorrectable marker slot counts as a miss.
-     - top bench, run ``test=markers``
+     - top bench, run ``test=correctable`` (8-symbol burst on a due marker's first beat keeps lock)
    * - S2
      - Uncorrectable codewords leave with symbols changed, although a root-count search of about 85
        positions a cycle fits the tile's cell ceiling.
@@ -138,10 +148,12 @@ Second review
        resent copy drops it again.
      - serious
      - Only marker slots decide lock; a marker match elsewhere is delivered as an ordinary flit.
-     - top bench, run ``test=markers``
+     - top bench, run ``test=correctable`` (a marker in a slot where none is due is delivered and
+       lock kept)
    * - S4
      - After a register-port reset alone, the configuration that the core uses is undefined.
      - moderate
      - The register block sends its reset-value bundle when it leaves reset; the lanes follow it, losing
        lock if AM_PERIOD changes, and CONFIG_APPLIED stays low until it is applied.
-     - top bench, run ``test=config_reset``
+     - top bench, runs ``test=config_reset`` and ``test=resets`` (reg_rst_n alone with traffic
+       running)
