@@ -144,7 +144,7 @@ n    name                    counts
 0    CORRECTED_CODEWORDS     flit codewords not flagged uncorrectable with at least one symbol corrected
 1    UNCORRECTABLE           flit codewords flagged uncorrectable
 2    CORRECTED_SYMBOLS       symbols corrected in flit codewords that are not flagged uncorrectable
-3    LOCK_LOSSES             transitions from locked to search, whatever the cause, except a reset
+3    LOCK_LOSSES             transitions from locked to search, except by a reset or a lane disable
 4    MARKERS                 marker slots judged good (decoded first beat equals the marker) while locked
 ===  ======================  ===========================================================================
 
