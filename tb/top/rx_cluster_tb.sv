@@ -1181,6 +1181,10 @@ module rx_cluster_tb;
   always @(negedge reg_clk)
     reg_edge_time = $realtime;
 
+  // Whether the last transfer was acknowledged. An abandoned read leaves its result unknown, which a
+  // two-state simulator cannot show.
+  bit reg_acknowledged = 1'b0;
+
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] result, input int ack_limit, input bit through_reset = 1'b0);
     int waited;
@@ -1202,6 +1206,7 @@ module rx_cluster_tb;
       waited++;
     end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT && (reg_rst_n || through_reset));
     result = 'x;
+    reg_acknowledged = reg_ack === 1'b1;
     if (reg_ack !== 1'b1) begin
       if (reg_rst_n)
         fail($sformatf("no acknowledge for the %s of 0x%03h in %0d register cycles", write ? "write" : "read", address,
@@ -1248,7 +1253,7 @@ module rx_cluster_tb;
   task automatic read_counter(input int l, input int n, input bit check_upper);
     logic [31:0] value;
     reg_read(COUNTER_BASE + 12'(8*l + n), value);
-    if ($isunknown(value))
+    if (!reg_acknowledged || $isunknown(value))
       return;
     count_read[l][n] += value;
     if (check_upper && count_read[l][n] > count_high[l][n])
