@@ -5,6 +5,7 @@ import random
 import sys
 
 import frame
+import gf
 import rs
 
 SEED = 544514
@@ -31,6 +32,32 @@ def random_positions(rng, count, forced=(), pool=range(rs.N)):
     chosen = list(forced)
     rest = [p for p in pool if p not in chosen]
     return chosen + rng.sample(rest, count - len(chosen))
+
+
+def zero_leading_syndromes(positions, zeros, rng):
+    """Error values at the positions, all nonzero, for which S_0 to S_(zeros-1) are zero."""
+    count = len(positions)
+    while True:
+        # one free value drawn at random, the others solved by elimination over GF(2^10)
+        rows = [[gf.alpha_pow(j * p) for p in positions] for j in range(zeros)]
+        free = rng.randrange(1, 1024)
+        matrix = [row[:-1] + [gf.mul(row[-1], free)] for row in rows]
+        size = count - 1
+        for column in range(size):
+            pivot = next((r for r in range(column, size) if matrix[r][column]), None)
+            if pivot is None:
+                break
+            matrix[column], matrix[pivot] = matrix[pivot], matrix[column]
+            scale = gf.inv(matrix[column][column])
+            matrix[column] = [gf.mul(scale, a) for a in matrix[column]]
+            for r in range(size):
+                if r != column and matrix[r][column]:
+                    factor = matrix[r][column]
+                    matrix[r] = [a ^ gf.mul(factor, b) for a, b in zip(matrix[r], matrix[column])]
+        else:
+            values = [matrix[r][-1] for r in range(size)] + [free]
+            if all(values):
+                return values
 
 
 def status_word(status):
@@ -87,6 +114,18 @@ def tile_cases(rng):
     for index in range(HEAVY_COUNT):
         count = 16 + index % 5
         add("heavy_%d" % count, rs.encode(random_message(rng)), random_positions(rng, count))
+
+    # Words whose first syndromes are zero keep the solver from updating in its first iterations,
+    # so gamma keeps its start value while the locator's 1 moves down the elements.
+    for count in (7, 9, 11, 13):
+        for _ in range(2):
+            positions = random_positions(rng, count)
+            values = zero_leading_syndromes(positions, count - 1, rng)
+            word = rs.encode(random_message(rng))
+            received = list(word)
+            for position, value in zip(positions, values):
+                received[rs.N - 1 - position] ^= value
+            cases.append(("zero_leading_%d" % count, word, received, count))
 
     # Early flags are rare on random patterns, so we search for some.
     # The syndromes depend on the error pattern alone, so we search on the zero word.
