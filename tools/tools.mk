@@ -38,3 +38,9 @@ tools-check:
 SIM_THREADS ?= 4
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIMULATE = poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps --seed 1 -f "$$LIST" --top "$$TOP"
+
+# Timer sessions of our own checks. The stage slack report reads the tile's database, which only the
+# layout tool reads. The flat timing reads netlists and SPEF in the static timer, because the layout
+# tool's read_spef -path finds no tile instance whose name holds brackets (lane[0].u_tile).
+LAYOUT_TIMING = laypnr -exit -no_splash -threads $(THREADS)
+FLAT_TIMING = sta -no_init -exit -threads 4
