@@ -7,6 +7,8 @@ BUILD := build
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/equiv.mk
+include checks/rules.mk
 
 .PHONY: all synth tile top early-tile clean-tile clean-top FORCE
 all: tile top
@@ -28,9 +30,9 @@ dec_tile_MACRO_LEFS =
 rx_cluster_TOP = rx_cluster
 rx_cluster_PARAMETERS = LANES=$(LANES)
 rx_cluster_BLACKBOXES = dec_tile
-rx_cluster_MACRO_LIBS = $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(BUILD)/dec_tile/dec_tile_slow.lib
-rx_cluster_MACRO_LEFS = $(PLATFORM)/lef/fakeram7_64x256.lef $(BUILD)/dec_tile/dec_tile.lef
-rx_cluster_NEEDS = $(BUILD)/dec_tile/dec_tile.lef
+rx_cluster_MACRO_LIBS = $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(BUILD)/dec_tile/routed/dec_tile_slow.lib
+rx_cluster_MACRO_LEFS = $(PLATFORM)/lef/fakeram7_64x256.lef $(BUILD)/dec_tile/routed/dec_tile.lef
+rx_cluster_NEEDS = $(BUILD)/dec_tile/routed/dec_tile.lef
 
 # $(call stamp,STAMP,FILES,SETTINGS)
 define stamp
@@ -111,6 +113,8 @@ $(TOP)/placed.png: $(TOP)/picture.stamp
 
 top: $(TOP)/placed.odb $(TOP)/placed.png
 
+include flow/rx_cluster/rules.mk
+
 # Pictures for the documents, scaled down by averaging so that placed cells show as grey
 doc-pictures: $(TILE)/placed.png $(TOP)/placed.png
 	mkdir -p doc/pictures
@@ -139,13 +143,13 @@ include checks/sims.mk
 
 # Continuous integration: the model, sign-off's function checks, both levels at full size as far as
 # the flow goes, sign-off's early checks on the placed levels, and our own floorplan and scan targets
-ci: model-test bench-check tile top early-check floorplan-check floorplan-selftest
+ci: model-test tile top bench-check early-check floorplan-check floorplan-selftest
 
 # Sign-off's function checks, each level in a folder of its own
 CHECKS ?= lock,design,bench,mutants
 bench-check:
-	signoff run signoff/dec_tile.toml --only $(CHECKS) --out $(BUILD)/signoff-ci/dec_tile
-	signoff run signoff/rx_cluster.toml --only $(CHECKS) --out $(BUILD)/signoff-ci/rx_cluster
+	signoff run signoff/dec_tile.toml -j 12 --only $(CHECKS) --out $(BUILD)/signoff-ci/dec_tile
+	signoff run signoff/rx_cluster.toml -j 12 --only $(CHECKS) --out $(BUILD)/signoff-ci/rx_cluster
 
 early-check: $(TILE)/placed.def $(TOP)/placed.def
 	signoff run signoff/dec_tile.toml --early $(TILE)/placed.def --out $(BUILD)/signoff-ci/dec_tile.early

@@ -1,5 +1,5 @@
 # Receive cluster sign-off configuration
-include = "signoff/rx_cluster.limits.toml"
+include = ["signoff/rx_cluster.limits.toml", "build/rx_cluster/power_sources.toml"]
 design = "designs/rx_cluster.json"
 
 [[mode]]
@@ -15,23 +15,23 @@ synth = "build/rx_cluster/synth.v"
 def = "build/rx_cluster/final.def"
 gds = "build/rx_cluster/final.gds"
 
-# Scan ports are idle in function mode, but timed like every port, at half the core period
+# Scan ports are idle in function mode, but timed like every port, at a tenth of their clock's period
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [0, 10]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_pct = [0, 50]
+output_pct = [0, 10]
 
 # Macros: the decoder tile, hardened at its own level, and the codeword buffer SRAM
 [[macro]]
 name = "dec_tile"
-lef = "build/dec_tile/dec_tile.lef"
+lef = "build/dec_tile/routed/dec_tile.lef"
 gds = "build/dec_tile/final.gds"
-lib = { slow = "build/dec_tile/dec_tile_slow.lib", typical = "build/dec_tile/dec_tile_typical.lib", fast = "build/dec_tile/dec_tile_fast.lib" }
+lib = { slow = "build/dec_tile/routed/dec_tile_slow.lib", typical = "build/dec_tile/routed/dec_tile_typical.lib", fast = "build/dec_tile/routed/dec_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -77,3 +77,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The register port's data bus is 32 bits wide, and no register uses its upper half
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has fields in bits 31 to 16; the port keeps the bus width of the switch's register network"

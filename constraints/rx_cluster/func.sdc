@@ -72,8 +72,24 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$registers -max 2500 $register_outputs
 set_output_delay {*}$registers -min 0 $register_outputs
 
-# Scan chains, idle in this mode but timed like every port, at half the core period
-set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan chains, idle in this mode but timed like every port
+# The test ports are on the east edge, up to 500 um from the chains' ends in the western columns, so
+# in this mode they get a tenth of the period. The last chain holds the register block and is
+# timed on its own clock.
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set register_scan_in [get_ports "scan_in\[$register_chain\]"]
+set register_scan_out [get_ports "scan_out\[$register_chain\]"]
+set_input_delay {*}$core -max [expr {0.1 * $period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {0.1 * $period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$registers -max 500 $register_scan_in
+set_input_delay {*}$registers -min 0 $register_scan_in
+set_output_delay {*}$registers -max 500 $register_scan_out
+set_output_delay {*}$registers -min 0 $register_scan_out

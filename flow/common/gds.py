@@ -1,6 +1,7 @@
 # Merge of a routed DEF with the kit's cell layouts into one GDS, in KLayout
 # klayout -zz -r flow/common/gds.py -rd tech=LYT -rd lefs="..." -rd layout_def=DEF -rd top=NAME
-#     -rd gds="..." -rd out=GDS
+#     -rd gds="..." -rd out=GDS [-rd allow_empty=REGEX]
+import re
 import sys
 
 import pya
@@ -28,9 +29,12 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(layout.cell(top))
 
+# Cells that the kit ships without a layout, such as its SRAMs, may stay empty where named
+empty_allowed = re.compile(globals().get("allow_empty", "") or "^$")
+
 errors = 0
 for cell in merged.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and not empty_allowed.match(cell.name):
         print("error: cell %s has no layout" % cell.name)
         errors += 1
 for cell in merged.top_cells():

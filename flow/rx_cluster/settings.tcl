@@ -24,3 +24,26 @@ set PORT_FENCE_DENSITY 0.6
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set PLACE_DENSITY 0.60
+set MIN_CLOCK_LAYER M4
+set FILLER_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Scan stitching: chain length in flops, and a tile chain's until the tile's stitching reports it
+set SCAN_MAX_LENGTH 1000
+set TILE_CHAIN_LENGTH 640
+
+# Pass-through repeaters, two a bit between its stages
+set PASS_REPEATER BUFx6f_ASAP7_75t_L
+
+# Clock tree: trunk buffers on a line below the tile row, the lane gates beside their taps
+set TRUNK_DEPTH 5.4
+set TRUNK_BUFFER BUFx12f_ASAP7_75t_L
+set GATE_OFFSET 3.0
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_MAX_SKEW 20
+set CTS_CLUSTER_SIZE 24
+set CTS_CLUSTER_DIAMETER 40
+
+# Repair after the tree, in ps
+set SETUP_MARGIN 30
+set HOLD_MARGIN 5
+set ROUTED_SETUP_MARGIN 5
