@@ -14,6 +14,11 @@ first-placement             4a18888   dec_tile    placement   -32.3     -2,157  
 first-placement (8 lanes)   4a18888   rx_cluster  placement   -152.7    n/a       n/a       n/a    n/a     n/a
 band-registers              c16da7f   dec_tile    placement   +25.9     0         n/a       n/a    n/a     4,441
 band-registers              c16da7f   rx_cluster  placement   +33.3     0         n/a       n/a    n/a     7,252
+tile-routed                 05e5a74   dec_tile    sign-off    -17.6     -780      +11.1     0      0       4,807
+tile-signoff                63758a2   dec_tile    sign-off    +10.1     0         +11.0     0      0       4,790
+top-first-routed            05e5a74   rx_cluster  sign-off    -380      n/a       -122      0      5       n/a
+top-routed                  63758a2   rx_cluster  routed      +41.3     0         +5.1      0      0       n/a
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
-Records: first-synthesis.rst, first-placement.rst.
+Records: first-synthesis.rst, first-placement.rst, back-end.rst. runs/signoff.csv holds the figures
+of the last recorded sign-off run, written by the sign-off command.

@@ -8,38 +8,48 @@ reformulated inversionless Berlekamp-Massey solver and a Chien search with Forne
 64x256 SRAM as its codeword buffer. A 1,280-bit bus of the neighbouring transmit cluster crosses the
 macro through two register stages. The register port runs on its own 200 MHz clock.
 
-![Placed top level, 8 lanes](doc/pictures/rx_cluster_placed.png)
+![Routed top level, 8 lanes](doc/pictures/rx_cluster_routed.png)
 
-The picture shows the placed top (532.7 x 266.2 um): the register strip at the west end, eight decoder
-tiles in one row, and the lanes' SRAMs north of them. It comes from the run band-registers (commit
-c16da7f).
+The picture shows the routed top (532.7 x 266.2 um): the register strip at the west end, eight decoder
+tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the run
+top-routed (commit 63758a2).
 
 ## Status
 
-Not signed off. Both levels are synthesized and placed at full size; clock trees, routing and the
-sign-off runs are not done yet. The figures below come from commit c16da7f unless a row names another
-run.
+Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS in a whole sign-off run at commit
+63758a2. The top (rx_cluster) is routed at full size, but its one whole sign-off run was made on an
+earlier layout and failed; its failing items and what was changed since are in runs/back-end.rst. The
+figures below come from commit 63758a2 unless a row names another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | WNS +25.9 ps tile, +33.3 ps top, at placement | band-registers |
-| register clock | 5 ns | met at placement (no path within 1.6 ns) | band-registers |
-| hold at FF | 0 | not yet timed (no clock tree) | |
-| decode latency | at most 44 cycles, constant | 41 cycles by design | |
-| pass-through latency | exactly 2 cycles | 2 by design | |
-| cycles per codeword | 68 | 68 by design | |
+| core clock, setup at SS | 711 ps | tile +10.1 ps (sign-off); top +41.3 ps (flow's final report, not sign-off) | tile-signoff, top-routed |
+| hold at FF | 0 | tile +11.0 ps (sign-off); top +5.1 ps (flow's report) | tile-signoff, top-routed |
+| register clock | 5 ns | met in the flow's report | top-routed |
+| decode latency | at most 44 cycles, constant | 41 on every flit codeword (bench figure) | tile-signoff and top bench |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | top bench |
+| cycles per codeword | 68 | 68 (bench figure) | top bench |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (388,000 synthesized cells) | first-synthesis |
 | tile utilization at start | 66% | 66.0% | band-registers |
 | channels between tiles | at most 12 um | 10.2 um | band-registers |
 | outline | 2:1, long edges north and south | 532.656 x 266.220 um | band-registers |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | first-synthesis |
-| layers | tiles M1-M5, top M1-M7, power M8-M9 | as set in the flow; not routed yet | |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | not run | |
+| SLVT share | at most 28% | 0% at both levels | own SLVT check on the final netlists |
+| layers | tiles M1-M5, top M1-M7, power M8-M9 | as routed | tile-signoff, top-routed |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.30% (sign-off); top 2.76% VDD on an older layout fed over its pins: a miss | back-end |
 
-Open items are listed in `signoff/pending` and `tb/pending`, and the runs that gave each figure are in
-`runs/`. The requirement that an uncorrectable codeword pass unchanged is met only for codewords that
-the key-equation solver flags; a codeword flagged after its Chien search leaves with the corrections
-made on it (Plan of the receive cluster, section "Chien search and Forney").
+Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
+misses and weaknesses:
+
+- An uncorrectable codeword passes unchanged only when the key-equation solver flags it; a codeword
+  flagged after its Chien search leaves with the corrections made on it (Plan of the receive cluster,
+  section "Chien search and Forney"). A root search ahead of the corrector is not built.
+- The top's mutants: 20 of 30 and 15 of 20 caught, below the 85% and 70% bars.
+- The top's stitched chains reach 1,548 flops, over the plan's 1,000, and the top's sign-off run on the
+  current layout, the summed IR drop (3.06% for VDD on the older layout), flat timing across the levels
+  (-12.3 ps in function mode at the last try) and equivalence of the top are open.
+- No vector reaches a root at which the odd part of the locator is zero (the inverse-of-zero case).
+- The top bench does not cover a stale verdict reaching a lane that is confirming a new lock, counter
+  saturation, or an AM_PERIOD as large as 1,024.
 
 ## Building
 
@@ -50,7 +60,10 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench and mutant checks at both levels, both levels synthesized and placed, sign-off's early checks on them, and our floorplan and scan target check |
+| `make ci` | the test command: model self-test, both levels synthesized and placed (the tile also routed, for its views), sign-off's lock, design, bench and mutant checks at both levels, sign-off's early checks on the placed levels, and our floorplan and scan target check |
+| `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
+| `make own-checks` | our checks of SLVT share, pass-through structure, tile stage slack, summed IR drop and flat timing |
+| `make scan-shift`, `make xcheck` | our scan shift and four-state simulations of the final netlists |
 | `make tile`, `make top` | one level to the furthest stage that the flow has |
 | `make floorplan-check` | the floorplan and scan targets of both placed levels |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` |
