@@ -49,16 +49,25 @@ set core [at_mean_arrival clk]
 set registers [at_mean_arrival reg_clk]
 set budget [expr {0.5 * $period}]
 
-set core_inputs [get_ports {rx_data[*] rx_valid[*] pass_in[*] scan_in[*]}]
+# The last scan chain holds the register block and is timed on its own clock, as in function mode.
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set core_inputs [concat [get_ports {rx_data[*] rx_valid[*] pass_in[*]}] $core_scan_in]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {flit_* pass_out[*] scan_out[*]}]
+set core_outputs [concat [get_ports {flit_* pass_out[*]}] $core_scan_out]
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_inputs [concat [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}] \
+    [get_ports "scan_in\[$register_chain\]"]]
 set_input_delay {*}$registers -max $budget $register_inputs
 set_input_delay {*}$registers -min 0 $register_inputs
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set register_outputs [concat [get_ports {reg_ack reg_rdata[*]}] [get_ports "scan_out\[$register_chain\]"]]
 set_output_delay {*}$registers -max $budget $register_outputs
 set_output_delay {*}$registers -min 0 $register_outputs

@@ -40,3 +40,7 @@ $(TILE)/routed/dec_tile_slow.lib $(TILE)/routed/dec_tile_typical.lib $(TILE)/rou
 
 .PHONY: tile-routed
 tile-routed: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/final.png $(TILE)/routed/dec_tile.lef
+
+# Netlist with the scan chains stitched, for the equivalence steps
+$(TILE)/stitched.v: $(TILE)/stitched.odb flow/dec_tile/stitched_netlist.tcl
+	$(call layout,dec_tile,stitched_netlist)

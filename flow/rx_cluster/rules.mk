@@ -8,6 +8,10 @@ $(eval $(call layout_stage,rx_cluster,route,routed,$(TOP)/cts.odb,flow/rx_cluste
 $(eval $(call layout_stage,rx_cluster,finish,final,$(TOP)/routed.odb,flow/rx_cluster/corners.tcl))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
+# Netlist with the scan chains stitched, for the equivalence steps
+$(TOP)/stitched.v: $(TOP)/stitched.odb flow/rx_cluster/stitched_netlist.tcl
+	$(call layout,rx_cluster,stitched_netlist)
+
 # GDS, the routed DEF merged with the kit's cells and the tile's own layout; the SRAM has no layout
 # in the kit and stays a black box of its LEF
 TOP_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
