@@ -1,6 +1,7 @@
 # Equivalence of each level's last netlist with its RTL, included by the Makefile after tools.mk
 
 EQUIV := $(BUILD)/equiv
+EQUIV_THREADS ?= 8
 EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 comma := ,
@@ -11,69 +12,91 @@ comma := ,
 # into copies, and a direct proof of the RTL against the routed tile ran out of time at every setting.
 dec_tile_STITCHED ?= $(BUILD)/dec_tile/stitched.v
 dec_tile_FINAL ?= $(BUILD)/dec_tile/final.v
+dec_tile_STAGES ?= $(BUILD)/dec_tile/stages
 rx_cluster_STITCHED ?= $(BUILD)/rx_cluster/stitched.v
 rx_cluster_FINAL ?= $(BUILD)/rx_cluster/final.v
-dec_tile_STAGES ?= $(BUILD)/dec_tile/stages
 rx_cluster_STAGES ?= $(BUILD)/rx_cluster/stages
 
-# Scan ports off both sides
-# Scan is compared in functional mode only. The chain outputs become wires, and the top holds each
-# tile's chain inputs at 0, since stitching rewires them and a box's inputs are compared pin by pin.
-EQUIV_COPY_dec_tile = -drop_outputs scan_out
-EQUIV_COPY_rx_cluster = -drop_outputs scan_out
-EQUIV_TIES_rx_cluster = -tie "dec_tile scan_in 4"
+# Scan is compared in functional mode only, so the chain outputs become plain wires on both sides.
+# The tiles' chain inputs stay, since the top's chains start at them as the RTL wires them.
+EQUIV_COPY = -drop_outputs scan_out
 
-# $(call equiv_job,LEVEL,STEP,TEMPLATE): the job file from its template and the libraries
+# $(call equiv_job,LEVEL,FOLDER,TEMPLATE): the job file from its template and the libraries
 # The checker refuses paths through a link and inputs in its own folder, and build/ may be a link,
 # so each step runs in the real path of its folder with everything it reads copied into in/.
 define equiv_job
-	$(if $($(1)_MACRO_LIBS),cp $($(1)_MACRO_LIBS) $(EQUIV)/$(1)/$(2)/in/)
+	$(if $($(1)_MACRO_LIBS),cp $($(1)_MACRO_LIBS) $(2)/in/)
 	{ cat tools/equiv/$(3).yaml; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(EQUIV_LIBS) $(addprefix in/,$(notdir $($(1)_MACRO_LIBS)))))]"; \
-	} > $(EQUIV)/$(1)/$(2)/job.yaml
+	} > $(2)/job.yaml
 endef
 
-# $(call equiv_run,LEVEL,STEP): only exit 0 passes, since 2 is a search that ran out of budget
+# $(call equiv_rtl,LEVEL,FOLDER,NETLIST): the reference and the stitched netlist, with the stages as hints
+define equiv_rtl
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	test -f $($(1)_STAGES)/hints.lec || { echo "$($(1)_STAGES): no synthesis stages"; exit 1; }
+	cp -r $($(1)_STAGES) $(2)/in/stages
+	gatesyn ref --threads $(EQUIV_THREADS) --top $($(1)_TOP) $(addprefix -G ,$($(1)_PARAMETERS)) \
+		$(addprefix --lib ,$(EQUIV_LIBS) $($(1)_MACRO_LIBS)) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
+		--remove-port scan_out --findings $(2)/ref.findings \
+		-o $(2)/in/ref.v $($(1)_FILES) > $(2)/ref.log 2>&1
+	tclsh tools/equiv/netlist_copy.tcl $(3) $(2)/in/net.v $($(1)_TOP) $(EQUIV_COPY)
+	$(call equiv_job,$(1),$(2),$(1))
+endef
+
+# $(call equiv_layout,LEVEL,FOLDER,NETLIST): the stitched and the routed netlist
+define equiv_layout
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	tclsh tools/equiv/netlist_copy.tcl $($(1)_STITCHED) $(2)/in/stitched.v $($(1)_TOP) $(EQUIV_COPY)
+	tclsh tools/equiv/netlist_copy.tcl $(3) $(2)/in/net.v $($(1)_TOP) $(EQUIV_COPY)
+	$(call equiv_job,$(1),$(2),$(1)_layout)
+endef
+
+# $(call equiv_run,FOLDER,NAME): the checker's exit status goes to status.txt
 define equiv_run
-	cd -P $(EQUIV)/$(1)/$(2) && /usr/bin/time -q -o time.txt -f "$(1) $(2) %e s" \
-		eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-		cat time.txt >> ../../runtimes.txt; grep -h Verdict eqcheck.out; exit $$status
+	cd -P $(1) && /usr/bin/time -q -o time.txt -f "$(2) %e s" \
+		eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status.txt; \
+		cat time.txt >> $(abspath $(EQUIV))/runtimes.txt; grep -h Verdict eqcheck.out || tail -5 eqcheck.out
 endef
 
 define equiv_level
-.PHONY: equiv-$(1) equiv-$(1)-rtl equiv-$(1)-layout
+.PHONY: equiv-$(1) equiv-$(1)-rtl equiv-$(1)-layout equiv-selftest-$(1)
 equiv-$(1): equiv-$(1)-rtl equiv-$(1)-layout
 
-# RTL against the stitched netlist, guided by the synthesis stages
-equiv-$(1)-rtl: $$($(1)_STITCHED) $(BUILD)/$(1)/synth.v
-	rm -rf $(EQUIV)/$(1)/rtl
-	mkdir -p $(EQUIV)/$(1)/rtl/in
-	test -f $$($(1)_STAGES)/hints.lec || { echo "$$($(1)_STAGES): no synthesis stages"; exit 1; }
-	cp -r $$($(1)_STAGES) $(EQUIV)/$(1)/rtl/in/stages
-	gatesyn ref --top $($(1)_TOP) $(addprefix -G ,$($(1)_PARAMETERS)) \
-		$$(addprefix --lib ,$$(EQUIV_LIBS) $($(1)_MACRO_LIBS)) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
-		--remove-port scan_out --findings $(EQUIV)/$(1)/rtl/in/ref.findings \
-		-o $(EQUIV)/$(1)/rtl/ref.v $$($(1)_FILES) > $(EQUIV)/$(1)/rtl/ref.log 2>&1
-	tclsh tools/equiv/netlist_copy.tcl $(EQUIV)/$(1)/rtl/ref.v $(EQUIV)/$(1)/rtl/in/ref.v $($(1)_TOP) \
-		$(EQUIV_TIES_$(1))
-	tclsh tools/equiv/netlist_copy.tcl $$($(1)_STITCHED) $(EQUIV)/$(1)/rtl/in/net.v $($(1)_TOP) \
-		$(EQUIV_COPY_$(1)) $(EQUIV_TIES_$(1))
-	$$(call equiv_job,$(1),rtl,$(1))
-	$$(call equiv_run,$(1),rtl)
+# Only exit 0 passes: 1 is a difference, and 2 is a search that ran out of budget
 
-# Stitched against routed netlist, register by register
+# RTL against the stitched netlist
+equiv-$(1)-rtl: $$($(1)_STITCHED) $(BUILD)/$(1)/synth.v
+	$$(call equiv_rtl,$(1),$(EQUIV)/$(1)/rtl,$$($(1)_STITCHED))
+	$$(call equiv_run,$(EQUIV)/$(1)/rtl,$(1) rtl)
+	test "$$$$(cat $(EQUIV)/$(1)/rtl/status.txt)" = 0
+
+# Stitched against routed netlist
 equiv-$(1)-layout: $$($(1)_STITCHED) $$($(1)_FINAL)
-	rm -rf $(EQUIV)/$(1)/layout
-	mkdir -p $(EQUIV)/$(1)/layout/in
-	tclsh tools/equiv/netlist_copy.tcl $$($(1)_STITCHED) $(EQUIV)/$(1)/layout/in/stitched.v $($(1)_TOP) \
-		$(EQUIV_COPY_$(1))
-	tclsh tools/equiv/netlist_copy.tcl $$($(1)_FINAL) $(EQUIV)/$(1)/layout/in/net.v $($(1)_TOP) \
-		$(EQUIV_COPY_$(1))
-	$$(call equiv_job,$(1),layout,$(1)_layout)
-	$$(call equiv_run,$(1),layout)
+	$$(call equiv_layout,$(1),$(EQUIV)/$(1)/layout,$$($(1)_FINAL))
+	$$(call equiv_run,$(EQUIV)/$(1)/layout,$(1) layout)
+	test "$$$$(cat $(EQUIV)/$(1)/layout/status.txt)" = 0
+
+# Self-test: each step must fail when one AND of its netlist is made an OR. The RTL step has to find
+# the difference (exit 1). The tile's routed step answers 2 instead, because the copies of its clock
+# gate have no partner by name, so 1 and 2 are taken there; 3 and above mean a broken job.
+equiv-selftest-$(1): $$($(1)_STITCHED) $$($(1)_FINAL) $(BUILD)/$(1)/synth.v
+	mkdir -p $(EQUIV)/selftest
+	tclsh tools/equiv/break_gate.tcl $$($(1)_STITCHED) $(EQUIV)/selftest/$(1)_stitched.v
+	tclsh tools/equiv/break_gate.tcl $$($(1)_FINAL) $(EQUIV)/selftest/$(1)_final.v
+	$$(call equiv_rtl,$(1),$(EQUIV)/selftest/$(1)/rtl,$(EQUIV)/selftest/$(1)_stitched.v)
+	$$(call equiv_run,$(EQUIV)/selftest/$(1)/rtl,$(1) rtl selftest)
+	$$(call equiv_layout,$(1),$(EQUIV)/selftest/$(1)/layout,$(EQUIV)/selftest/$(1)_final.v)
+	$$(call equiv_run,$(EQUIV)/selftest/$(1)/layout,$(1) layout selftest)
+	grep -qx 1 $(EQUIV)/selftest/$(1)/rtl/status.txt
+	grep -qx '[12]' $(EQUIV)/selftest/$(1)/layout/status.txt
 endef
 $(eval $(call equiv_level,dec_tile))
 $(eval $(call equiv_level,rx_cluster))
 
-.PHONY: equiv
+.PHONY: equiv equiv-selftest
 equiv: equiv-dec_tile equiv-rx_cluster
+equiv-selftest: equiv-selftest-dec_tile equiv-selftest-rx_cluster

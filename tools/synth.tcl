@@ -56,7 +56,9 @@ read_sdc -read_dir /opt/signoff $env(SDC)
 # Synthesis aims at 5% more late derate than layout, so that placement keeps some slack
 set_timing_derate -late -cell_delay 1.10
 
-synthesize -effort $env(EFFORT)
+# Inner stages for the equivalence check, which do not change the netlist
+file delete -force $out/stages
+synthesize -effort $env(EFFORT) -stages $out/stages
 write_netlist -flat -paths $out/synth.v
 
 # Reports

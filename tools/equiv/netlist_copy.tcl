@@ -1,16 +1,11 @@
 # Copy of a flat netlist for the equivalence check, with scan ports taken off
-#   tclsh netlist_copy.tcl SOURCE TARGET TOP [-drop_outputs PORTS] [-tie {CELL PIN WIDTH} ...]
-# -drop_outputs makes outputs of TOP into plain wires. -tie holds an input pin of every instance of
-# CELL at 0.
+#   tclsh netlist_copy.tcl SOURCE TARGET TOP [-drop_outputs PORTS]
+# -drop_outputs makes outputs of TOP into plain wires.
 
-set options [dict create -drop_outputs {} -tie {}]
+set options [dict create -drop_outputs {}]
 lassign $argv source target top
 foreach {option value} [lrange $argv 3 end] {
-    if {$option eq "-tie"} {
-        dict lappend options -tie $value
-    } else {
-        dict set options $option $value
-    }
+    dict set options $option $value
 }
 
 set file [open $source]
@@ -39,27 +34,6 @@ foreach port $ports {
     }
     set range [expr {[lindex $width 0] < 0 ? "" : [string range $body {*}$width]}]
     set body [string replace $body {*}$declaration "wire $range$port;"]
-}
-
-# Tied pins
-# Names in these netlists hold no parentheses, so a connection ends at the first one that closes.
-foreach tie [dict get $options -tie] {
-    lassign $tie cell pin width
-    set count 0
-    set start 0
-    while {[regexp -indices -start $start "(?:^|\\n)\\s*$cell\\s+(?:\\\\\\S+|\\w+)\\s*\\(" $body instance]} {
-        set close [string first ");" $body [lindex $instance 1]]
-        if {![regexp -indices -start [lindex $instance 1] "\\.$pin\\s*\\((\[^)\]*)\\)" $body connection net]
-                || [lindex $connection 0] > $close} {
-            error "$source: an instance of $cell has no pin $pin"
-        }
-        set body "[string range $body 0 [lindex $net 0]-1]$width'b0[string range $body [lindex $net 1]+1 end]"
-        set start [expr {[lindex $net 0] + 1}]
-        incr count
-    }
-    if {$count == 0} {
-        error "$source: no instance of $cell"
-    }
 }
 
 set file [open $target w]
