@@ -50,7 +50,10 @@ module rx_cluster_tb;
   localparam int LANE_CODEWORDS = 24;
   localparam int LANE_DATA = 18;
   localparam int LANE_ITEM_BASE = TILE_MAX + 1;
-  localparam int ITEMS = LANE_ITEM_BASE + LANE_FILES * LANE_CODEWORDS;
+  localparam int NEAR_MISS_BASE = LANE_ITEM_BASE + LANE_FILES * LANE_CODEWORDS;
+  localparam int NEAR_MISSES = 6;
+  localparam int NEAR_MISS_SPREAD = 5;
+  localparam int ITEMS = NEAR_MISS_BASE + NEAR_MISSES;
 
   // slot tags
   localparam int NONE = 0;
@@ -270,6 +273,32 @@ module rx_cluster_tb;
     item_header[item] = out_scratch[source*BEATS][79:60];
   endfunction
 
+  // The marker codeword with five bit errors in its first beat, one past the lock's tolerance: all in
+  // one 16-bit group (pattern 0 to 4, group 4 holding the marker's first 16 bits) or one in each group.
+  function automatic void near_miss(int item, int pattern);
+    logic [79:0] flips;
+    logic [7:0] symbols;
+    flips = '0;
+    for (int b = 0; b < 5; b++)
+      flips[pattern == NEAR_MISS_SPREAD ? 16*b + 7 : 16*pattern + 3*b] = 1'b1;
+    symbols = '0;
+    for (int i = 0; i < 80; i++)
+      if (flips[i])
+        symbols[i / 10] = 1'b1;
+
+    for (int k = 0; k < BEATS; k++)
+      rx_beat[item*BEATS + k] = rx_beat[MARKER_ITEM*BEATS + k];
+    rx_beat[item*BEATS] ^= flips;
+    for (int j = 0; j < FLIT_BEATS; j++)
+      flit_beat[item*FLIT_BEATS + j] = flit_beat[MARKER_ITEM*FLIT_BEATS + j];
+    item_header[item] = item_header[MARKER_ITEM];
+    item_unc[item] = 1'b0;
+    item_count_low[item] = $countones(symbols);
+    item_count_high[item] = $countones(symbols);
+    item_kind[item] = $sformatf("marker_near_miss%0d", pattern);
+    item_errors[item] = $countones(symbols);
+  endfunction
+
   task automatic load_vectors();
     string names [LANE_FILES] = '{"clean", "light", "full", "heavy"};
     int words;
@@ -345,9 +374,15 @@ module rx_cluster_tb;
         fail($sformatf("lane_%s: %0d data codewords, expected %0d", names[f], data, LANE_DATA));
     end
 
+    for (int k = 0; k < NEAR_MISSES; k++)
+      near_miss(NEAR_MISS_BASE + k, k);
+
     for (int i = 0; i < ITEMS; i++)
       if (i < tile_items || i >= MARKER_ITEM)
         item_properties(i);
+    for (int k = 0; k < NEAR_MISSES; k++)
+      if (item_near[NEAR_MISS_BASE + k] || !item_decoded_marker[NEAR_MISS_BASE + k])
+        bench_fault($sformatf("near-miss marker %0d is within the tolerance or does not decode to the marker", k));
     if (!item_slice[MARKER_ITEM] || !item_near[MARKER_ITEM] || !item_decoded_marker[MARKER_ITEM])
       fail("marker.hex does not start with the alignment marker");
   endtask
@@ -1052,6 +1087,9 @@ module rx_cluster_tb;
   bit core_in_reset = 1'b1;
   longint core_release_cycle = 0;
 
+  // set while the register port is held in reset across the core's release, so no bundle can come
+  bit bundle_held = 1'b0;
+
   function automatic void core_reset_asserted();
     core_in_reset = 1'b1;
     reset_cut_until = cycle + 8;
@@ -1083,7 +1121,7 @@ module rx_cluster_tb;
     for (int l = 0; l < LANES; l++) begin
       header_free_until[l] = cycle + 8;
       header_cleared[l] = 1'b1;
-      if (lane_enabled[l] && !doubt[l]) begin
+      if (lane_enabled[l] && !doubt[l] && !bundle_held) begin
         set_lock_state(l, SEARCH);
         search_maybe[l] = cycle;
         search_sure[l] = NEVER;
@@ -1367,6 +1405,7 @@ module rx_cluster_tb;
     for (int l = 0; l < LANES; l++)
       if (lane_enabled[l] && !mask[l] && lock_state[l] != OFF) begin
         doubt_open(l, cycle, DECODE_LATENCY + 2, 1'b0, 1'b1);
+        header_free_until[l] = NEVER;
       end else if (!lane_enabled[l] && mask[l] && !core_in_reset) begin
         set_lock_state(l, SEARCH);
         search_maybe[l] = cycle;
@@ -1828,6 +1867,28 @@ module rx_cluster_tb;
     set_period(4);
     wait_locked('1, 1500);
     wait_codewords(4);
+
+    // a confirm that sees five bit errors fails, first all in the marker's first 16 bits, then elsewhere
+    quiesce();
+    links_up(0);
+    for (int l = 0; l < LANES; l++)
+      fork
+        automatic int lane = l;
+        begin
+          while (lock_state[lane] != CONFIRM)
+            @(negedge clk);
+          marker_override[lane].push_back(NEAR_MISS_BASE + 4);
+          while (lock_state[lane] == CONFIRM)
+            @(negedge clk);
+          while (lock_state[lane] != CONFIRM)
+            @(negedge clk);
+          marker_override[lane].push_back(NEAR_MISS_BASE + (lane % 5 == 4 ? NEAR_MISS_SPREAD : lane % 5));
+        end
+      join_none
+    wait_locked('1, 6 * applied_period * BEATS + 400);
+    wait_codewords(2);
+    check_locked_bits("after confirms with near misses");
+
     stop_background();
     quiesce();
     check_counters("markers");
@@ -1886,6 +1947,32 @@ module rx_cluster_tb;
     wait_locked('1, 1500);
     wait_codewords(3);
     check_locked_bits("lanes 0 and 11 enabled");
+
+    // every lane at once, each in mid-flit just before a marker slot: the flits finish
+    while (!(flit_next[0] >= 10 && flit_next[0] < 20 && send_slot[0] && send_item[0] >= 0))
+      @(negedge clk);
+    set_enable('0);
+    wait_codewords(2);
+
+    // An idle lane just out of its enable reset is disabled at once. The next step shows it, because a
+    // lane still running would take the marker sent while it is off.
+    for (int l = 0; l < LANES; l++)
+      set_link(l, 1'b0);
+    wait_cycles(20);
+    set_enable('1);
+    set_enable('0);
+    wait_cycles(40);
+
+    // links up while every lane is off, enabled in the middle of a marker: lock starts at the next one
+    for (int l = 0; l < LANES; l++)
+      far_position[l] = 1;
+    links_up(0);
+    wait_beat(0, 30, 1'b1);
+    set_enable('1);
+    wait_locked('1, 3 * applied_period * BEATS + 300);
+    wait_codewords(3);
+    check_locked_bits("every lane enabled again");
+
     quiesce();
     check_counters("lane_enable");
     report_latency();
@@ -2135,6 +2222,33 @@ module rx_cluster_tb;
     wait_locked('1, 1500);
     wait_codewords(2);
     check_locked_bits("after both resets");
+
+    // The core leaves reset while the register port stays in it for 1,000 core cycles, longer than a
+    // lock takes. No bundle can cross meanwhile, so every lane stays in search and gives no flit.
+    wait_cycles(random_range(0, BEATS - 1));
+    bundle_held = 1'b1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(RESET_NS * 1ns);
+    rst_n = 1'b1;
+    wait_cycles(1000);
+    reg_rst_n = 1'b1;
+    reg_reset_values();
+    bundle_held = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_enabled[l]) begin
+        set_lock_state(l, SEARCH);
+        search_maybe[l] = cycle;
+        search_sure[l] = NEVER;
+      end
+    wait_config_applied(ready);
+    for (int l = 0; l < LANES; l++)
+      if (lane_enabled[l])
+        search_sure[l] = ready + READY_MARGIN;
+    check_config_readback();
+    wait_locked('1, 1500);
+    wait_codewords(2);
+    check_locked_bits("after the register port's reset outlasted the core's");
 
     // core reset in each cycle of a bundle transfer: the core applies the value written
     for (int step = 0; step < 12; step++) begin
