@@ -15,11 +15,12 @@ synth = "build/rx_cluster/synth.v"
 def = "build/rx_cluster/final.def"
 gds = "build/rx_cluster/final.gds"
 
-# Scan ports are idle in function mode, but timed like every port, at a tenth of their clock's period
+# Scan ports are idle in function mode, but timed like every port: the inputs, which run straight to
+# the tiles, at a twentieth of their clock's period and the outputs at a tenth
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_pct = [0, 10]
+input_pct = [0, 5]
 
 [[timing.port]]
 name = "scan_out"

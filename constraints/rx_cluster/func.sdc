@@ -73,8 +73,10 @@ set_output_delay {*}$registers -max 2500 $register_outputs
 set_output_delay {*}$registers -min 0 $register_outputs
 
 # Scan chains, idle in this mode but timed like every port
-# The test ports are on the east edge, up to 500 um from the chains' ends in the western columns, so
-# in this mode they get a tenth of the period. The last chain holds the register block and is
+# The test ports are on the east edge, up to 500 um from the chains' ends in the western columns. A
+# chain input runs straight to its tile, whose clock pin sees the clock some 200 ps before the
+# registers' mean arrival, so the inputs get a twentieth of the period and the outputs a tenth. The
+# test controller holds both still in this mode. The last chain holds the register block and is
 # timed on its own clock.
 set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {}
@@ -85,7 +87,7 @@ for {set chain 0} {$chain < $register_chain} {incr chain} {
 }
 set register_scan_in [get_ports "scan_in\[$register_chain\]"]
 set register_scan_out [get_ports "scan_out\[$register_chain\]"]
-set_input_delay {*}$core -max [expr {0.1 * $period}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.05 * $period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.1 * $period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out

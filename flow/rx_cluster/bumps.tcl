@@ -1,6 +1,8 @@
 # Supply bumps as sign-off power sources, sourced by the power grid stage
-# Each rail's bumps stand on a BUMP_PITCH grid from the die's corner, VDD at half a pitch and VSS at a
-# whole pitch in both directions. A pad is given as points along every M9 strap of its rail that
+# Each rail's bumps stand on a BUMP_PITCH grid, VSS offset from VDD by half a pitch in both directions.
+# Across the die VDD starts half a pitch from the west edge, on its M9 straps. Up the die the rows of
+# both rails are centred, so that the strips along the north and south edges, which no bump of a rail
+# covers, are equally wide for both rails. A pad is given as points along every M9 strap of its rail that
 # lies wholly under it, since one point a bump overstates the drop in the thin M9.
 
 set die [$block getDieArea]
@@ -23,11 +25,14 @@ foreach net_name {VDD VSS} {
 # Pads that fit on the die, and their points
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
-foreach {net_name first} [list VDD [expr {$BUMP_PITCH / 2}] VSS $BUMP_PITCH] {
+set rows [expr {int(($die_height - $BUMP_SIZE) / ($BUMP_PITCH / 2)) + 1}]
+set bottom [expr {($die_height - ($rows - 1) * $BUMP_PITCH / 2) / 2}]
+foreach {net_name first_x first_y} [list VDD [expr {$BUMP_PITCH / 2}] $bottom \
+        VSS $BUMP_PITCH [expr {$bottom + $BUMP_PITCH / 2}]] {
     set pads($net_name) 0
     set points($net_name) {}
-    for {set x $first} {$x + $pad_half <= $die_width} {set x [expr {$x + $BUMP_PITCH}]} {
-        for {set y $first} {$y + $pad_half <= $die_height} {set y [expr {$y + $BUMP_PITCH}]} {
+    for {set x $first_x} {$x + $pad_half <= $die_width} {set x [expr {$x + $BUMP_PITCH}]} {
+        for {set y $first_y} {$y + $pad_half <= $die_height} {set y [expr {$y + $BUMP_PITCH}]} {
             set found 0
             foreach strap $straps($net_name) {
                 lassign $strap x0 x1 y0 y1

@@ -184,14 +184,19 @@ foreach inst [$block getInsts] {
 # The builder keeps the trunk's buffers as the design's own and balances the whole clock through
 # them, the delay behind each lane gate and the tile's insertion delay from its timing view
 # included. Clock wires are estimated on M5, where the tree is routed, in place of the platform's
-# mean value. The lane gates are not copied, so that each lane keeps one gate.
+# mean value. The lane gates are not copied, so that each lane keeps one gate. The slew limit at the
+# registers' clock pins is the kit's bound for typical conditions, which the builder aims under at
+# the slow corner.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW -no_gate_clones \
-    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -max_sink_slew $CTS_MAX_SINK_SLEW
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins onto their lane's register tree
-# Each takes the leaf net of its lane's gated tree whose driver lies nearest to the pin.
+# Each gets a buffer of its own beside the pin, a copy of the leaf buffer of its lane's gated tree that
+# lies nearest to the pin and fed from the same net. On the leaf net itself the SRAM's clock pin, some
+# 25 fF, slowed the edges at that leaf's registers past the kit's clock slew bound.
 proc leaf_nets {net} {
     set leaves {}
     set drives_registers 0
@@ -226,8 +231,16 @@ foreach sram $srams {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "cts: %s clock on %s, %.1f um from its driver" [$sram getName] [$best getName] \
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "[$sram getName]_clock_buffer"]
+    set net [odb::dbNet_create $block "[$sram getName]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {[$pin_box xMin] - 3 * $dbu}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clock beside %s, %.1f um from its driver" [$sram getName] [$best getName] \
         [expr {$best_distance / double($dbu)}]]
 }
 

@@ -16,11 +16,29 @@ set core_x [expr {[$core xMin] / $dbu}]
 set core_y [expr {[$core yMin] / $dbu}]
 
 # M9 straps under the bumps
-# Bumps stand on a BUMP_PITCH grid for each rail from the die's corner, VDD at half a pitch and VSS at
-# a whole pitch in both directions. The straps repeat at M9_STRAP_PITCH per rail with VDD on its
-# multiples, so every bump column has two straps of its own rail under its pad.
+# Bumps stand on a BUMP_PITCH grid for each rail (see bumps.tcl). The M9 straps repeat at
+# M9_STRAP_PITCH per rail with VDD on its multiples, so every bump column has two straps of its own
+# rail under its pad. M8 is kept narrow and dense: a via stack from an M8 stripe onto an M5 strap is
+# as tall as the stripe is wide, and the kit allows M6 at most 0.64 um across its direction. Stripes
+# of 1 um or longer need 1 um between them, and M9 may be at most 2 um wide.
 set m9_offset [expr {$M9_STRAP_PITCH - $core_x}]
-set m8_offset [expr {$M8_STRAP_PITCH / 4}]
+
+# M8 pairs centred on the tiles' middle
+# The top's drop analysis feeds each tile at the middle of its M5 straps, so a VDD and a VSS stripe
+# straddle that line, each a quarter pitch from it.
+set tile_middle ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dec_tile"} {
+        set box [$inst getBBox]
+        set tile_middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        break
+    }
+}
+set vdd_stripe [expr {$tile_middle - $M8_STRAP_PITCH / 4}]
+set m8_offset [expr {fmod($vdd_stripe - $core_y, $M8_STRAP_PITCH)}]
+if {$m8_offset < 0} {
+    set m8_offset [expr {$m8_offset + $M8_STRAP_PITCH}]
+}
 
 # Top rows and mesh
 define_pdn_grid -name top -pins M9 -starts_with POWER
@@ -42,12 +60,28 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
 
 # SRAMs: M5 straps across their M4 supply pins
 define_pdn_grid -macro -name srams -cells {^fakeram7_64x256$} -starts_with POWER
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$M5_STRAP_PITCH / 2}] \
-    -offset [expr {$M5_STRAP_PITCH / 8}]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $M5_STRAP_PITCH \
+    -offset [expr {$M5_STRAP_PITCH / 4}]
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
+
+foreach net_name {VDD VSS} {
+    set nearest ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} {
+                continue
+            }
+            set middle [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+            if {$nearest eq "" || abs($middle - $tile_middle) < abs($nearest - $tile_middle)} {
+                set nearest $middle
+            }
+        }
+    }
+    puts [format "power: %s M8 stripe at %.3f um, %.3f um from the tiles' middle" $net_name $nearest [expr {$nearest - $tile_middle}]]
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS
