@@ -122,7 +122,7 @@ doc-pictures: $(TILE)/placed.png $(TOP)/placed.png
 	convert $(TILE)/placed.png -filter Box -resize 300x -colors 64 doc/pictures/dec_tile_placed.png
 
 # Checks of the placed levels
-.PHONY: doc-pictures early-top floorplan-check floorplan-selftest model-test bench-check early-check ci
+.PHONY: doc-pictures early-top floorplan-check floorplan-selftest model-test bench-check early-check layout-check layout-check-tile layout-check-top ci
 early-top: $(TOP)/placed.def
 	signoff run signoff/rx_cluster.toml --early $(TOP)/placed.def
 
@@ -141,15 +141,30 @@ model-test:
 
 include checks/sims.mk
 
-# Continuous integration: the model, sign-off's function checks, both levels at full size as far as
-# the flow goes, sign-off's early checks on the placed levels, and our own floorplan and scan targets
-ci: model-test tile top bench-check early-check floorplan-check floorplan-selftest
+# Continuous integration: the model, both levels at full size through detailed routing and GDS, the
+# proof of each routed netlist against its RTL, our own floorplan, scan and four-state checks, then
+# sign-off's function checks and its layout and timing checks of the routed levels side by side
+CI_LAYOUT = $(TILE)/final.gds $(TILE)/routed/dec_tile.lef $(TOP)/final.gds
+ci: model-test
+	$(MAKE) $(CI_LAYOUT)
+	$(MAKE) equiv equiv-selftest
+	$(MAKE) floorplan-check floorplan-selftest scan-shift xcheck sims-selftest
+	$(MAKE) -j 3 bench-check layout-check-tile layout-check-top
 
 # Sign-off's function checks, each level in a folder of its own
 CHECKS ?= lock,design,bench,mutants
 bench-check:
 	signoff run signoff/dec_tile.toml -j 12 --only $(CHECKS) --out $(BUILD)/signoff-ci/dec_tile
 	signoff run signoff/rx_cluster.toml -j 12 --only $(CHECKS) --out $(BUILD)/signoff-ci/rx_cluster
+
+# Sign-off's checks of the routed levels that need no simulation or deck: unconstrained endpoints,
+# constraints that match nothing, macros, supplies, routing and slack, each level in a folder of its own
+LAYOUT_CHECKS ?= macros,grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+layout-check: layout-check-tile layout-check-top
+layout-check-tile:
+	signoff run signoff/dec_tile.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/dec_tile.layout
+layout-check-top:
+	signoff run signoff/rx_cluster.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.layout
 
 early-check: $(TILE)/placed.def $(TOP)/placed.def
 	signoff run signoff/dec_tile.toml --early $(TILE)/placed.def --out $(BUILD)/signoff-ci/dec_tile.early

@@ -60,9 +60,10 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, both levels synthesized and placed (the tile also routed, for its views), sign-off's lock, design, bench and mutant checks at both levels, sign-off's early checks on the placed levels, and our floorplan and scan target check |
+| `make ci` | the test command: model self-test, both levels synthesized, placed, routed and merged to GDS, the equivalence of each routed netlist with its RTL and that proof's self-test, our floorplan, scan-shift and four-state checks, then sign-off's function checks (lock, design, bench, mutants) and its layout and timing checks of both routed levels (macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) |
 | `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
 | `make own-checks` | our checks of SLVT share, pass-through structure, tile stage slack, summed IR drop and flat timing |
+| `make equiv` | the proof of each level's routed netlist against its RTL, in two steps (`tools/README.rst`) |
 | `make scan-shift`, `make xcheck` | our scan shift and four-state simulations of the final netlists |
 | `make tile`, `make top` | one level to the furthest stage that the flow has |
 | `make floorplan-check` | the floorplan and scan targets of both placed levels |
