@@ -398,16 +398,26 @@ Clock and power distribution
 The core clock enters at the middle of the south edge and runs east and west on a trunk below the tile
 row, with one tap per lane column feeding the tile's clock pin, the south band and, through the
 channel, the north band. The tree is balanced against the tile's own insertion delay from its timing
-view, and the SRAM clock pins hang on the register tree. reg_clk feeds the register block alone.
+view. Each SRAM clock pin has a buffer of its own, fed from the same net as the register leaf buffer
+nearest to it, because the pin's 25 fF on a leaf net slowed that leaf's register edges past the kit's
+60 ps bound. reg_clk feeds the register block alone.
 
 Each tile has M1 and M2 rails along its rows and M5 straps 5.4 um apart as its supply pins. The top has
-M1 and M2 rails in its own rows, M5 straps every 10.8 um over its rows and over the SRAMs (whose supply
-pins are M4 straps), and a mesh of 1.6 um M8 and M9 stripes, 10 um and 8 um apart per rail. M8 crosses
-the tiles, so a via stack lands on every tile strap at least every 10 um. Power comes from the switch
-die's bumps, 16 um pads on a 40 um pitch for each rail, VDD and VSS offset by 20 um in both directions;
-each pad is given to sign-off as points on the M9 straps under it, so the thin M9 is not read as fed
-along its whole length. The 3% static drop is shared as 1% in the tile and 2% at the top, with 3 mW per
-SRAM, and the tile's own run is fed at the stack landing points.
+M1 and M2 rails in its own rows, M5 straps every 5.4 um over its rows and over the SRAMs (whose supply
+pins are M4 straps), horizontal M8 stripes of 0.6 um every 3.4 um per rail, and vertical M9 straps of
+2.0 um every 8 um per rail. M8 crosses the tiles, so a via stack lands on every tile strap every 3.4 um.
+M8 is narrow because a stack onto a 0.12 um M5 strap is as tall as the M8 stripe is wide, and the kit
+allows M6 at most 0.64 um across its direction; stripes of 1 um or longer need 1 um of space, and M9 may
+be at most 2 um wide. The drop analysis of the top feeds each tile at the middle of its straps, so one
+VDD and one VSS stripe straddle that line, 0.85 um either side.
+
+Power comes from the switch die's bumps, 16 um pads on a 40 um pitch for each rail, VDD and VSS offset by
+20 um in both directions. Across the die VDD starts 20 um from the west edge, so that each pad covers two
+M9 straps of its rail; up the die the rows of both rails are centred, which leaves strips of 13.1 um
+(VDD) and 33.1 um (VSS) without a bump at the north and south edges, against 46 um before. Each pad is
+given to sign-off as points on the M9 straps under it, so the thin M9 is not read as fed along its whole
+length. The 3% static drop is shared as 1% in the tile and 2% at the top, with 3 mW per SRAM, and the
+tile's own run is fed at the stack landing points.
 
 Test
 ----
@@ -415,10 +425,13 @@ Test
 Every flip-flop is a kit scan flip-flop (SDFHx1), swapped in after the floorplan, except the
 pass-through's kit flip-flops, which the RTL instantiates. The kit's scan flops have only an inverting
 output, so chains may invert. Each tile has four chains, stitched by location inside it and declared as
-ports in its RTL. The top has its own chains per lane column with the tile chains spliced in, and
-chains of their own for the pass-through and the register block: 36 chains at 8 lanes. Chains never mix
-clocks without a lockup latch, never end on a synchronizer's first stage, and hold at most about 1,000
-flops. scan_en gets a buffer tree, and test_mode opens every clock gate.
+ports in its RTL. The top's RTL wires each tile's chain k to the ports scan_in[4l+k], so each tile
+chain heads the top chain of that port, and the top's own core flops follow the tiles' chain ends in
+lane order, with three further chains where the western flops run ahead. The register block has a chain
+of its own on reg_clk, and the pass-through's kit flops are on no chain. That gives 36 chains at 8 lanes:
+35 of 957 or 958 flops and the register block's 117. Chains never mix clocks, never end on a
+synchronizer's first stage, and hold at most 1,000 flops. scan_en gets a buffer tree, and test_mode
+opens every clock gate.
 
 Size and lane count
 -------------------
@@ -450,3 +463,16 @@ is 8: 8 x 42,259 + 49,930 at the top (with 16 macros) = 388,000 synthesized cell
 tile is near the plan's estimate of 43,000, so the overshoot comes from the estimate of 320,000 itself,
 not from a unit that grew. Each level stays within the machine's sign-off capacity of about 110,000
 synthesized cells: the tile at 42,259 and the top at 49,930. LANES is 8 from here on.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ecaf774, the last commit that changed rtl/. Both levels have
+been taken to GDS at full size from it, sign-off has been run whole on both, and the routed netlists
+of both levels are proved equal to it. A later change to the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit message.
+
+The top's die outline at this freeze is 532.656 um wide and 266.220 um tall (2:1 to within 0.1%, long
+edges north and south). It follows from the tile's 66% utilization at placement, which sets the tile
+at 52.0 x 134.46 um, and from the channel rule, which sets the lane pitch at 62.208 um and the channels
+at 10.208 um (section Floorplan).
