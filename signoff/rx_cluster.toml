@@ -45,14 +45,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each taken by a two-flop synchronizer in its own domain"
 
-# Scan paths in function mode
-[[crossing]]
-scheme = "other"
-from = ["lane*.u_tile.scan_out*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "a tile's chain end reaches the top's next chain link or a scan port only through scan paths, which carry no function data while scan_en is held low; shift mode is checked by our scan shift simulation"
-
 # Register port handshake, reg_clk to clk
 [[crossing]]
 scheme = "synchroniser"
@@ -77,9 +69,9 @@ reason = "read data, held while the read acknowledge is up and taken only once t
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "lane*.u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement; the tiles' scan inputs, wired straight to scan ports in the RTL, are spliced into the top's chains by location there"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
 # The register port's data bus is 32 bits wide, and no register uses its upper half
 [[allow]]
