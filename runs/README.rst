@@ -18,6 +18,10 @@ tile-routed                 05e5a74   dec_tile    sign-off    -17.6     -780    
 tile-signoff                63758a2   dec_tile    sign-off    +10.1     0         +11.0     0      0       4,790
 top-first-routed            05e5a74   rx_cluster  sign-off    -380      n/a       -122      0      5       n/a
 top-routed                  63758a2   rx_cluster  routed      +41.3     0         +5.1      0      0       n/a
+top-restitch                7fddae5   rx_cluster  routed      +16.5     0         +5.2      0      0       n/a
+top-timing0                 63758a2   rx_cluster  sign-off    +38.0     0         +1.3      0      28      n/a
+top-ir1                     7fddae5   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
+top-signoff                 6e47869   rx_cluster  sign-off    +65.0     0         +3.3      0      50      11,843
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst. runs/signoff.csv holds the figures

@@ -47,3 +47,83 @@ levels       the tile had no passing run on that GDS; it has one now.
 
 A second whole run of the top, on the current layout, has not been made. It takes about two hours on
 this machine, most of it in mutants, crossings and IR.
+
+Top, second pass
+----------------
+
+Scan. The first stitching spliced each tile's four chains into the top's chains wherever location put
+them, so the tiles' scan inputs no longer matched the RTL (equiv and rtl failed on 29 macro inputs) and
+the chains ran from 360 to 1,548 flops. The RTL wires each tile's chain k to the port scan_in[4l+k], so
+the stitching now leaves that wiring as it is: each tile chain heads its port's chain, and the top's
+own flops follow in lane order, with three free chains placed where the western flops run ahead.
+Every chain now holds 957 or 958 flops (the register block's 117), and the 264 counter registers that
+rtl reported earlier were registers of an older RTL in that older layout.
+
+Timing and clock (run top-timing0, on the layout of commit 63758a2, sign-off's timing group alone).
+Slack passed at every corner in both modes (setup +38.0 ps, hold +1.3 ps). It found 13 register clock
+pins at 76.4 ps of slew at the typical corner against the kit's 60 ps, all on one leaf net that also
+carried an SRAM clock pin of 25 fF, and 28 end-of-line markers on M4 where top wires end beside the
+tiles' pins. Each SRAM clock pin now has a buffer of its own beside it, and the tree aims under 60 ps.
+
+Power grid. On the restitched layout sign-off read 3.15% VDD and 4.61% VSS (run top-ir1, 299.8 mW).
+The drop has two parts. Along the north and south edges the strip without a bump of a rail was up to
+46 um wide, which gave about 20 mV at the edge. The analysis also feeds each tile's whole current at
+the middle of each of its ten M5 straps per rail, so that 3.8 mA per strap ran along 0.12 um of M5
+(3.9 ohm per um) to the nearest via stacks, which stood up to 5 um away, and through stacks of about
+20 cuts. We centred the bump rows up the die, widened M9 to 2.0 um, made M8 0.6 um stripes every
+3.4 um per rail (a stack is then no taller than M6 allows, which also removes the 665 M6.W.2 markers),
+set the top's M5 straps every 5.4 um, and placed a VDD and a VSS stripe 0.85 um either side of the
+tiles' middle.
+
+====================================  ==========  ==========  =======================================
+layout                                VDD         VSS         run
+====================================  ==========  ==========  =======================================
+bumps from the corner, M8 1.6/10 um   3.15%       4.61%       top-ir1 (commit 7fddae5)
+centred rows, M9 2.8, M8 0.6/3.0 um   within 2%   2.38%       top-ir2 (not committed, M9 over 2 um)
+final grid                            2.215%      2.451%      top-signoff (commit 6e47869)
+final grid, grid nodes only           0.72%       0.95%       top-signoff, tile pin nodes left out
+====================================  ==========  ==========  =======================================
+
+On the final grid the drop on the top's own grid is below 1% for both rails, and the whole remaining
+figure is at the node where the analysis feeds a tile: 15.5 mV (VDD, lane 7) and 17.2 mV (VSS, lane 1).
+That node's drop is the tile's own M5 straps carrying the tile's whole current from their middles,
+which the tile's own run already counts in its 0.30% from the stack landing points. The row in
+signoff/pending says so; the summed check of both levels (0.298% + 2.451% for VSS) stays within the
+requirement's 3%.
+
+DRC and LVS passed on the final grid (run top-drc3, the deck on 292 of the die's 1,458 windows, and
+again in the whole run); rtl, equiv and crossings passed in run top-rtl4 after the configuration fix
+below.
+
+Whole run of the top (run top-signoff, commit 6e47869, about 2 hours):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  routing      rules/Lef58EolKeepOut/M4: 50
+    FAIL  ir           drop/VDD: 2.215 % (at most 2); drop/VSS: 2.4511 % (at most 2)
+    FAIL  electrical   slew/func/SS, slew/shift/SS: 12 pins over, 0.3359 ns (at most 0.32)
+    ERROR record       runs/signoff.csv has no row for rx_cluster
+    figures: setup_slack_ns=0.065016 hold_slack_ns=0.00331 power_mw=299.8 cell_area_um2=11843
+    SIGNOFF FAIL rx_cluster: 23 passed; failed: equiv, rtl, crossings, routing, ir, electrical, record
+
+equiv, rtl and crossings failed on the configuration of that run: [[inserted]] named the tiles' scan
+pins, which it does not take, and a crossing entry for the tiles' scan outputs matched nothing once the
+tile chains headed the top's chains. With both removed, the three checks passed on the same layout in
+run top-rtl4 (equiv 6 of 6, rtl 6 of 6, crossings 7 of 7). The other misses stand in signoff/pending:
+
+- routing: 25 top wire ends on M4 beside the tiles' edge pins break the end-of-line keep-out rule
+  against the tile's abstract, which the router did not report. An ECO that reroutes those nets is
+  the fix and is not yet made.
+- electrical: the scan-enable tree's leaf buffers drive 24 loads each, and 12 pins at the far end of
+  one group in lane 6 see 336 ps against Liberty's 320 ps.
+- ir: read at the tiles' feed nodes, as described above; the summed check of both levels passes.
+- record: the run was made without --record.
+
+The flow's final report of this layout read setup +49.8 ps and hold +5.1 ps against sign-off's +65.0
+ps and +3.3 ps. Our flat timing of both levels on it read setup +24.4 ps and hold +2.1 ps in function
+mode, which leaves about 1 ps less hold inside the tiles than the tiles' own run.

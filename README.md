@@ -11,45 +11,56 @@ macro through two register stages. The register port runs on its own 200 MHz clo
 ![Routed top level, 8 lanes](doc/pictures/rx_cluster_routed.png)
 
 The picture shows the routed top (532.7 x 266.2 um): the register strip at the west end, eight decoder
-tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the run
-top-routed (commit 63758a2).
+tiles in one row with a channel beside each, and the lanes' SRAMs north of them, under the dense M8
+stripes of the power grid. It comes from the layout of commit 6e47869.
 
 ## Status
 
 Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS in a whole sign-off run at commit
-63758a2. The top (rx_cluster) is routed at full size, but its one whole sign-off run was made on an
-earlier layout and failed; its failing items and what was changed since are in runs/back-end.rst. The
-figures below come from commit 63758a2 unless a row names another run.
+63758a2, and its layout has not changed since. The top (rx_cluster) has been run whole at commit
+6e47869 (run top-signoff); its misses are listed in `signoff/pending` and described in
+runs/back-end.rst. The RTL is frozen at commit ecaf774 (Plan of the receive cluster, section "RTL
+freeze"). The figures below come from run top-signoff unless a row names another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +10.1 ps (sign-off); top +41.3 ps (flow's final report, not sign-off) | tile-signoff, top-routed |
-| hold at FF | 0 | tile +11.0 ps (sign-off); top +5.1 ps (flow's report) | tile-signoff, top-routed |
-| register clock | 5 ns | met in the flow's report | top-routed |
-| decode latency | at most 44 cycles, constant | 41 on every flit codeword (bench figure) | tile-signoff and top bench |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | top bench |
-| cycles per codeword | 68 | 68 (bench figure) | top bench |
+| core clock, setup at SS | 711 ps | tile +10.1 ps; top +65.0 ps (sign-off, both modes) | tile-signoff, top-signoff |
+| hold at FF | 0 | tile +11.0 ps; top +3.3 ps (sign-off) | tile-signoff, top-signoff |
+| flat timing across the levels | setup and hold met | function mode setup +24.4 ps, hold +2.1 ps; shift +284.2 / +5.8 ps | own flat timing on commit 6e47869 |
+| register clock | 5 ns | met (sign-off slack) | top-signoff |
+| decode latency | at most 44 cycles, constant | 41 on every flit codeword (bench figure) | tile-signoff and top-signoff |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | top-signoff |
+| cycles per codeword | 68 | 68 (bench figure) | top-signoff |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (388,000 synthesized cells) | first-synthesis |
 | tile utilization at start | 66% | 66.0% | band-registers |
 | channels between tiles | at most 12 um | 10.2 um | band-registers |
 | outline | 2:1, long edges north and south | 532.656 x 266.220 um | band-registers |
-| SLVT share | at most 28% | 0% at both levels | own SLVT check on the final netlists |
-| layers | tiles M1-M5, top M1-M7, power M8-M9 | as routed | tile-signoff, top-routed |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.30% (sign-off); top 2.76% VDD on an older layout fed over its pins: a miss | back-end |
+| SLVT share | at most 28% | 0% at both levels | own SLVT check on commit 6e47869 |
+| layers | tiles M1-M5, top M1-M7, power M8-M9 | as routed | tile-signoff, top-signoff |
+| scan chains | at most about 1,000 flops | 957 or 958 (35 chains), 117 (register block) | own floorplan check on commit 6e47869 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.30% VDD, 0.29% VSS; top 2.215% VDD and 2.451% VSS at the tiles' feed nodes, 0.72% and 0.95% on the top's own grid; sum 2.51% and 2.74% | tile-signoff, top-signoff |
+| coverage | 90% of lines and branches | top 99.4% and 98.6% | top-signoff |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 | top-signoff |
 
 Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
 misses and weaknesses:
 
+- The top's drop misses its 2% share only at the nodes where sign-off's analysis feeds each tile, at the
+  middle of the tile's own M5 straps; the pending row gives the reading, and the summed drop of both
+  levels stays within the requirement's 3%.
+- Twelve scan-enable pins in lane 6's buffer stage reach 336 ps of slew against Liberty's 320 ps.
+- The whole run of the top was made without --record, so runs/signoff.csv has no row for it yet.
 - An uncorrectable codeword passes unchanged only when the key-equation solver flags it; a codeword
   flagged after its Chien search leaves with the corrections made on it (Plan of the receive cluster,
   section "Chien search and Forney"). A root search ahead of the corrector is not built.
-- The top's mutants: 20 of 30 and 15 of 20 caught, below the 85% and 70% bars.
-- The top's stitched chains reach 1,548 flops, over the plan's 1,000, and the top's sign-off run on the
-  current layout, the summed IR drop (3.06% for VDD on the older layout), flat timing across the levels
-  (-12.3 ps in function mode at the last try) and equivalence of the top are open.
+- Six top mutants survive (four of 30 and two of 20): a lost reset of the lock's beat-valid register, two registers whose
+  inversion toggles an even number of times before use, a marker-slot condition that never gives a
+  flit, a counter bit that needs 131,072 events, and the flit-decode flag on lane disable, where the
+  interface's wording on a codeword decoded but not yet sent is open.
 - No vector reaches a root at which the odd part of the locator is zero (the inverse-of-zero case).
 - The top bench does not cover a stale verdict reaching a lane that is confirming a new lock, counter
-  saturation, or an AM_PERIOD as large as 1,024.
+  saturation, an AM_PERIOD as large as 1,024, or a re-enable while a lane is draining.
+- Sign-off's DRC runs its deck on a sample of 292 of the top's 1,458 windows.
 
 ## Building
 
