@@ -126,7 +126,7 @@ doc-pictures: $(TILE)/placed.png $(TOP)/placed.png
 early-top: $(TOP)/placed.def
 	signoff run signoff/rx_cluster.toml --early $(TOP)/placed.def
 
-floorplan-check: $(TILE)/floorplan.def $(TILE)/placed.def $(TOP)/floorplan.def $(TOP)/placed.def
+floorplan-check: $(TILE)/floorplan.def $(TILE)/placed.def $(TOP)/floorplan.def $(TOP)/placed.def $(TILE)/routed/dec_tile.lef
 	python3 checks/floorplan_targets.py --level dec_tile --def $(TILE)/floorplan.def --placed $(TILE)/placed.def \
 	  --settings flow/dec_tile/settings.tcl --targets checks/targets/dec_tile.toml --pending signoff/pending
 	python3 checks/floorplan_targets.py --level rx_cluster --def $(TOP)/floorplan.def --placed $(TOP)/placed.def \
