@@ -42,6 +42,10 @@ for cell in merged.top_cells():
         print("error: cell %s is placed nowhere" % cell.name)
         errors += 1
 
-merged.write(out)
+# No dates in the header, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+merged.write(out, save)
 print("wrote %s: %d cells, %d errors" % (out, merged.cells(), errors))
 sys.exit(1 if errors else 0)
