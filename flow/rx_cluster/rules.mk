@@ -2,7 +2,7 @@
 # placement stages
 
 # Scan chains, clock tree, routing and the final views
-$(eval $(call layout_stage,rx_cluster,stitch,stitched,$(TOP)/placed.odb,flow/common/stitch.tcl flow/rx_cluster/settings.tcl $(wildcard $(TILE)/scan_chains.txt)))
+$(eval $(call layout_stage,rx_cluster,stitch,stitched,$(TOP)/placed.odb,flow/common/stitch.tcl flow/rx_cluster/settings.tcl $(TILE)/scan_chains.txt))
 $(eval $(call layout_stage,rx_cluster,cts,cts,$(TOP)/stitched.odb,flow/rx_cluster/corners.tcl flow/rx_cluster/settings.tcl $(rx_cluster_MACRO_LIBS) $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$(rx_cluster_MACRO_LIBS)))))
 $(eval $(call layout_stage,rx_cluster,route,routed,$(TOP)/cts.odb,flow/rx_cluster/corners.tcl flow/rx_cluster/settings.tcl))
 $(eval $(call layout_stage,rx_cluster,finish,final,$(TOP)/routed.odb,flow/rx_cluster/corners.tcl))
