@@ -27,14 +27,16 @@ $(TILE)/final.png: $(TILE)/final_picture.stamp
 	LEVEL=dec_tile OUT=$(TILE) STAGE=final MACRO_LEFS="$(dec_tile_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/common/picture.tcl > $(TILE)/final_picture.log 2>&1
 
-# Views of the routed tile for the top, one session for each corner
+# Views of the routed tile for the top, one session for each corner; the abstract then loses the
+# obstructions that only repeat its own pin shapes (see the script)
 $(TILE)/routed_views.stamp: FORCE | $(TILE)/final.odb
 	$(call stamp,$@,$(TILE)/final.odb $(TILE)/final.spef flow/common/stage.tcl flow/dec_tile/final_views.tcl \
-		constraints/dec_tile/func.sdc,$(LAYOUT_SETTINGS))
+		constraints/dec_tile/func.sdc flow/common/lef_pin_obstructions.py,$(LAYOUT_SETTINGS))
 $(TILE)/routed/dec_tile.lef: $(TILE)/routed_views.stamp
 	$(call layout,dec_tile,final_views)
 	$(call layout,dec_tile,final_views,TT)
 	$(call layout,dec_tile,final_views,FF)
+	python3 flow/common/lef_pin_obstructions.py $@ > $(TILE)/lef_pin_obstructions.log
 $(TILE)/routed/dec_tile_slow.lib $(TILE)/routed/dec_tile_typical.lib $(TILE)/routed/dec_tile_fast.lib: \
 	$(TILE)/routed/dec_tile.lef
 
