@@ -31,8 +31,38 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
+# The scan enable's tree keeps the cells that it is built with: both modes hold the port constant, so
+# the repair sees no slack on them, and it sized 160 of the 572 buffers down to BUFx2 and delay cells,
+# whose edges at the far scan flops then broke Liberty's slew limit at the slow corner. The repair
+# may still buffer the tree's long nets; what it adds there is kept from then on too.
+proc enable_tree {} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set nets {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $buffers $nets]
+}
+lassign [enable_tree] enable_buffers enable_nets
+set_dont_touch [get_cells $enable_buffers]
+
 # Repair on global routes, then the routes of what moved
 repair_design
+lassign [enable_tree] enable_buffers enable_nets
+set_dont_touch [get_cells $enable_buffers]
+set_dont_touch [get_nets $enable_nets]
+puts "route: scan enable tree of [llength $enable_buffers] buffers and [llength $enable_nets] nets kept as repaired"
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
 detailed_placement

@@ -204,19 +204,6 @@ foreach net [$block getNets] {
 }
 puts "stitch: [llength $chains] chains, [buffer_scan_enable scan_en] scan enable buffers"
 
-# The scan enable's tree keeps the sizes that it is built with. Both modes hold the port constant, so
-# the repair ahead of detailed routing sees no slack on these buffers and sized a quarter of them down
-# to delay cells, whose edges at the far scan flops then broke Liberty's slew limit at the slow corner.
-set enable_buffers {}
-foreach inst [$block getInsts] {
-    if {[string match scan_en_buffer_* [$inst getName]]} {
-        lappend enable_buffers [$inst getName]
-    }
-}
-set_dont_touch [get_cells $enable_buffers]
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $enable_buffers] -filter "direction == output"]]
-puts "stitch: [llength $enable_buffers] scan enable buffers and their nets kept as built"
-
 # Chain ends on M6 and M7
 # A chain's ends run to the test ports on the east edge, across the die from the western columns,
 # so they are given the upper layers, whose lower resistance the repair below then counts on.
