@@ -149,7 +149,7 @@ ci: model-test
 	$(MAKE) $(CI_LAYOUT)
 	$(MAKE) equiv equiv-selftest
 	$(MAKE) floorplan-check floorplan-selftest scan-shift xcheck sims-selftest
-	$(MAKE) -j 3 bench-check layout-check-tile layout-check-top
+	$(MAKE) -j 4 bench-check layout-check-tile layout-check-top-routing layout-check-top-timing
 
 # Sign-off's function checks, each level in a folder of its own
 CHECKS ?= lock,design,bench,mutants
@@ -165,6 +165,16 @@ layout-check-tile:
 	signoff run signoff/dec_tile.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/dec_tile.layout
 layout-check-top:
 	signoff run signoff/rx_cluster.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.layout
+
+# The top's routing and its timing checks each take most of an hour and share nothing, so CI runs them
+# side by side as two sign-off runs, each in a folder of its own
+TOP_ROUTING_CHECKS ?= macros,grid,routing
+TOP_TIMING_CHECKS ?= corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+.PHONY: layout-check-top-routing layout-check-top-timing
+layout-check-top-routing:
+	signoff run signoff/rx_cluster.toml --only $(TOP_ROUTING_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.routing
+layout-check-top-timing:
+	signoff run signoff/rx_cluster.toml --only $(TOP_TIMING_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.timing
 
 early-check: $(TILE)/placed.def $(TOP)/placed.def
 	signoff run signoff/dec_tile.toml --early $(TILE)/placed.def --out $(BUILD)/signoff-ci/dec_tile.early
