@@ -22,6 +22,11 @@ top-restitch                7fddae5   rx_cluster  routed      +16.5     0       
 top-timing0                 63758a2   rx_cluster  sign-off    +38.0     0         +1.3      0      28      n/a
 top-ir1                     7fddae5   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
 top-signoff                 6e47869   rx_cluster  sign-off    +65.0     0         +3.3      0      50      11,843
+tile-signoff2               df36643   dec_tile    sign-off    +10.1     0         +11.0     0      0       4,790
+top-q1                      fd052de   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
+top-q3                      1190ba0   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
+top-ir5                     1190ba0   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
+top-signoff2                d97f76f   rx_cluster  sign-off    +64.0     0         +1.6      0      0       11,858
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst. runs/signoff.csv holds the figures

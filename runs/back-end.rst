@@ -127,3 +127,60 @@ run top-rtl4 (equiv 6 of 6, rtl 6 of 6, crossings 7 of 7). The other misses stan
 The flow's final report of this layout read setup +49.8 ps and hold +5.1 ps against sign-off's +65.0
 ps and +3.3 ps. Our flat timing of both levels on it read setup +24.4 ps and hold +2.1 ps in function
 mode, which leaves about 1 ps less hold inside the tiles than the tiles' own run.
+
+Top, third pass
+---------------
+
+This machine started with an empty build folder, so both levels were built again from commit df36643.
+The GDS merge now writes no dates into the file's header, and two merges of the same tile gave the same
+bytes. The tile's whole run on that build (run tile-signoff2, --record) gave SIGNOFF PASS with the
+same figures as run tile-signoff.
+
+End-of-line markers at the tiles' test pins. Our own look with the router's checker on boxes around
+each tile's east edge (not a sign-off run) placed the markers at both corners of the inner edge of
+the scan_en and scan_in pins, where the top's wire ends. The tile's abstract lists the metal of nine
+pins a second time as an obstruction of exactly the pin's size, so the wire ended on an obstruction.
+The views step now drops obstructions that lie wholly inside a pin shape of the same layer (7 on M4,
+2 on M5; obstructions that reach beyond a pin stay whole). The same look on the rebuilt top found
+no marker at any tile pin, and sign-off's routing check passed in the whole run below.
+
+Scan-enable slew. Both modes hold scan_en constant, so the sizing for area ahead of detailed routing
+saw no slack on its tree and put 160 of the 572 BUFx4 on BUFx2 and delay cells; a leaf of lane 6 on a
+delay cell gave 336 ps at 12 scan flops against Liberty's 320 ps. A first fix kept the tree from the
+stitch stage on (commit 5166103), which also kept the route stage's repair from buffering the tree's
+long upper nets: sign-off's electrical check then read 2.6 ns at the second level's buffers (run
+top-q1, stopped once read). The route stage now holds the 572 buffers through its first repair,
+which may still buffer their nets, and then keeps the whole tree (1,349 buffers) from later sizing.
+Electrical then passed in both modes at every corner (run top-q3, made on a build from the working
+tree before it was committed unchanged as commit 1190ba0; run top-ir5 likewise).
+
+Drop, read again with sign-off 1.6d (run top-ir5): 2.215% VDD and 2.451% VSS, as before, each at the
+node where the analysis draws a tile's current from the middle of its M5 straps. The tile's own run
+feeds the tile over those straps as its pins, so neither level's analysis models the current entering
+the strap along its length between the top's via stacks. The two rows stay open with 'tool:', and our
+summed check (2.513% VDD, 2.738% VSS) stands in against the 3% limit.
+
+Whole run of the top (run top-signoff2, commit d97f76f, --record, 2 hours 1 minute):
+
+::
+
+    PASS  slack        36 of 36 items passed, 2724 s
+    PASS  clocks       16 of 16 items passed, 6298 s
+    PASS  electrical   13 of 13 items passed, 2721 s
+    PASS  drc          3 of 3 items passed, 2450 s
+    PASS  lvs          7 of 7 items passed, 2215 s
+    PASS  routing      6 of 6 items passed, 7254 s
+    PASS  mutants      2 of 2 items passed, 1948 s
+    PASS  levels       1 of 1 items passed
+    OPEN  ir           0 of 2 items passed, 7086 s
+            fail drop/VDD: 2.215 % (at most 2), 15.5 mV at lane[7].u_tile (494.277, 95.575)
+            fail drop/VSS: 2.4511 % (at most 2), 17.2 mV at lane[1].u_tile (121.022, 95.315)
+    figures: setup_slack_ns=0.06402 hold_slack_ns=0.001581 power_mw=299.91 cell_area_um2=11858
+    SIGNOFF OPEN rx_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is closest at pass_in[536] into its first flop (+64.0 ps at SS); hold is closest at the fast
+corner on a scan link from lane 6's lock register into the configuration block (+1.6 ps), in both
+modes. The flow's final report of this layout read setup +50.7 ps and hold +5.0 ps. Our own checks on
+it: flat timing across both levels, function mode setup +24.4 ps and hold +1.6 ps, shift mode +284.5
+ps and +5.4 ps; SLVT 0%; pass-through structure 1,280 of 1,280 bits; tile stage slack all positive;
+summed IR as above.

@@ -12,44 +12,48 @@ macro through two register stages. The register port runs on its own 200 MHz clo
 
 The picture shows the routed top (532.7 x 266.2 um): the register strip at the west end, eight decoder
 tiles in one row with a channel beside each, and the lanes' SRAMs north of them, under the dense M8
-stripes of the power grid. It comes from the layout of commit 6e47869.
+stripes of the power grid. It comes from the layout of commit d97f76f.
 
 ## Status
 
 Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS in a whole sign-off run at commit
-63758a2, and its layout has not changed since. The top (rx_cluster) has been run whole at commit
-6e47869 (run top-signoff); its misses are listed in `signoff/pending` and described in
-runs/back-end.rst. The RTL is frozen at commit ecaf774 (Plan of the receive cluster, section "RTL
-freeze"). The figures below come from run top-signoff unless a row names another run.
+df36643 (run tile-signoff2, recorded). The top (rx_cluster) gives SIGNOFF OPEN in a whole run at
+commit d97f76f (run top-signoff2, recorded in runs/signoff.csv): every check passes but the static
+drop, whose two rows in `signoff/pending` are open as a limit of the sign-off command's analysis (the
+rows start with 'tool:'; our summed check of both levels stands in, see below). The RTL is frozen at
+commit ecaf774 (Plan of the receive cluster, section "RTL freeze"). The figures below come from run
+top-signoff2 unless a row names another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +10.1 ps; top +65.0 ps (sign-off, both modes) | tile-signoff, top-signoff |
-| hold at FF | 0 | tile +11.0 ps; top +3.3 ps (sign-off) | tile-signoff, top-signoff |
-| flat timing across the levels | setup and hold met | function mode setup +24.4 ps, hold +2.1 ps; shift +284.2 / +5.8 ps | own flat timing on commit 6e47869 |
-| register clock | 5 ns | met (sign-off slack) | top-signoff |
-| decode latency | at most 44 cycles, constant | 41 on every flit codeword (bench figure) | tile-signoff and top-signoff |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | top-signoff |
-| cycles per codeword | 68 | 68 (bench figure) | top-signoff |
+| core clock, setup at SS | 711 ps | tile +10.1 ps; top +64.0 ps (sign-off, both modes) | tile-signoff2, top-signoff2 |
+| hold at FF | 0 | tile +11.0 ps; top +1.6 ps (sign-off) | tile-signoff2, top-signoff2 |
+| flat timing across the levels | setup and hold met | function mode setup +24.4 ps, hold +1.6 ps; shift +284.5 / +5.4 ps | own flat timing on commit d97f76f |
+| register clock | 5 ns | met (sign-off slack) | top-signoff2 |
+| decode latency | at most 44 cycles, constant | 41 on every flit codeword, spread 0 (bench figure) | tile-signoff2 and top-signoff2 |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | top-signoff2 |
+| cycles per codeword | 68 | 68 (bench figure) | top-signoff2 |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (388,000 synthesized cells) | first-synthesis |
 | tile utilization at start | 66% | 66.0% | band-registers |
 | channels between tiles | at most 12 um | 10.2 um | band-registers |
 | outline | 2:1, long edges north and south | 532.656 x 266.220 um | band-registers |
-| SLVT share | at most 28% | 0% at both levels | own SLVT check on commit 6e47869 |
-| layers | tiles M1-M5, top M1-M7, power M8-M9 | as routed | tile-signoff, top-signoff |
-| scan chains | at most about 1,000 flops | 957 or 958 (35 chains), 117 (register block) | own floorplan check on commit 6e47869 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.30% VDD, 0.29% VSS; top 2.215% VDD and 2.451% VSS at the tiles' feed nodes, 0.72% and 0.95% on the top's own grid; sum 2.51% and 2.74% | tile-signoff, top-signoff |
-| coverage | 90% of lines and branches | top 99.4% and 98.6% | top-signoff |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 | top-signoff |
+| SLVT share | at most 28% | 0% at both levels | own SLVT check on commit d97f76f |
+| layers | tiles M1-M5, top M1-M7, power M8-M9 | as routed | tile-signoff2, top-signoff2 |
+| scan chains | at most about 1,000 flops | 957 or 958 (35 chains), 117 (register block) | own floorplan check on commit d97f76f |
+| power | (none stated) | top 299.9 mW with its tiles; tile 19.9 mW | top-signoff2, tile-signoff2 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.298% VDD, 0.287% VSS; top 2.215% VDD and 2.451% VSS at the tiles' feed nodes (0.72% and 0.95% on the top's own grid, read in run top-signoff on the same grid); sum 2.513% and 2.738% | tile-signoff2, top-signoff2, own summed check |
+| coverage | 90% of lines and branches | top 99.4% and 98.6% | top-signoff2 |
+| mutants | 85% of all, 70% of control | top 26 of 30 and 18 of 20 | top-signoff2 |
 
 Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
 misses and weaknesses:
 
-- The top's drop misses its 2% share only at the nodes where sign-off's analysis feeds each tile, at the
-  middle of the tile's own M5 straps; the pending row gives the reading, and the summed drop of both
-  levels stays within the requirement's 3%.
-- Twelve scan-enable pins in lane 6's buffer stage reach 336 ps of slew against Liberty's 320 ps.
-- The whole run of the top was made without --record, so runs/signoff.csv has no row for it yet.
+- The top's drop misses its 2% share only at the nodes where sign-off's analysis draws each tile's
+  current, from one point at the middle of each of the tile's M5 straps; the tile's own run feeds the
+  tile over those straps, so neither level models the current entering along them. Our summed check
+  of both levels (tile plus top) stays within the requirement's 3% and stands in; the rows stay open.
+- Hold at the top is met by 1.6 ps at the fast corner, on a scan link from lane 6's lock register into
+  the configuration block; flat timing across both levels reads the same 1.6 ps in function mode.
 - An uncorrectable codeword passes unchanged only when the key-equation solver flags it; a codeword
   flagged after its Chien search leaves with the corrections made on it (Plan of the receive cluster,
   section "Chien search and Forney"). A root search ahead of the corrector is not built.
@@ -60,7 +64,10 @@ misses and weaknesses:
 - No vector reaches a root at which the odd part of the locator is zero (the inverse-of-zero case).
 - The top bench does not cover a stale verdict reaching a lane that is confirming a new lock, counter
   saturation, an AM_PERIOD as large as 1,024, or a re-enable while a lane is draining.
-- Sign-off's DRC runs its deck on a sample of 292 of the top's 1,458 windows.
+- Sign-off's DRC ran its deck on 292 of the top's 1,458 windows in run top-signoff2, not on all of them.
+- The SRAM's power is only what its Liberty states, so the top's power and drop are estimates there.
+- CI runs the flow at full size and sign-off's layout and timing checks of the routed top, which take
+  about two hours; the aim of 30 minutes is not met.
 
 ## Building
 
@@ -71,7 +78,7 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, both levels synthesized, placed, routed and merged to GDS, the equivalence of each routed netlist with its RTL and that proof's self-test, our floorplan, scan-shift and four-state checks, then sign-off's function checks (lock, design, bench, mutants) and its layout and timing checks of both routed levels (macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) |
+| `make ci` | the test command: model self-test, both levels synthesized, placed, routed and merged to GDS, the equivalence of each routed netlist with its RTL and that proof's self-test, our floorplan, scan-shift and four-state checks, then sign-off's function checks (lock, design, bench, mutants) and its layout and timing checks of both routed levels (macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; at the top as two runs side by side) |
 | `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
 | `make own-checks` | our checks of SLVT share, pass-through structure, tile stage slack, summed IR drop and flat timing |
 | `make equiv` | the proof of each level's routed netlist against its RTL, in two steps (`tools/README.rst`) |
