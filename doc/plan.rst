@@ -430,8 +430,10 @@ chain heads the top chain of that port, and the top's own core flops follow the 
 lane order, with three further chains where the western flops run ahead. The register block has a chain
 of its own on reg_clk, and the pass-through's kit flops are on no chain. That gives 36 chains at 8 lanes:
 35 of 957 or 958 flops and the register block's 117. Chains never mix clocks, never end on a
-synchronizer's first stage, and hold at most 1,000 flops. scan_en gets a buffer tree, and test_mode
-opens every clock gate.
+synchronizer's first stage, and hold at most 1,000 flops. scan_en gets a buffer tree of 24 loads a
+buffer at each level, built by location in the stitch stage; at the top the route stage's first repair
+may buffer its long nets, and from then on the tree keeps its cells, since both modes hold scan_en
+constant and a repair that sees no slack on it would size it down. test_mode opens every clock gate.
 
 Size and lane count
 -------------------
