@@ -66,8 +66,9 @@ misses and weaknesses:
   saturation, an AM_PERIOD as large as 1,024, or a re-enable while a lane is draining.
 - Sign-off's DRC ran its deck on 292 of the top's 1,458 windows in run top-signoff2, not on all of them.
 - The SRAM's power is only what its Liberty states, so the top's power and drop are estimates there.
-- CI runs the flow at full size and sign-off's layout and timing checks of the routed top, which take
-  about two hours; the aim of 30 minutes is not met.
+- CI runs the flow at full size and sign-off's layout and timing checks of the routed top: the CI script
+  on a fresh clone of commit 400fc43 passed in 82 minutes on this machine, most of it in the top's
+  timing audit; the aim of 30 minutes is not met.
 
 ## Building
 
