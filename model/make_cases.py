@@ -60,6 +60,82 @@ def zero_leading_syndromes(positions, zeros, rng):
                 return values
 
 
+def poly_mul(a, b):
+    product = [0] * (len(a) + len(b) - 1)
+    for i, x in enumerate(a):
+        for j, y in enumerate(b):
+            product[i + j] ^= gf.mul(x, y)
+    return product
+
+
+def locator(positions):
+    """Product of (1 + alpha^p z) over the positions, repeats allowed."""
+    lam = [1]
+    for position in positions:
+        lam = poly_mul(lam, [1, gf.alpha_pow(position)])
+    return lam
+
+
+def rootless_quadratic(rng):
+    """1 + a z + b z^2 with no root in GF(2^10)."""
+    while True:
+        quadratic = [1, rng.randrange(1, 1024), rng.randrange(1, 1024)]
+        if all(gf.poly_eval(quadratic, x) for x in range(1, 1024)):
+            return quadratic
+
+
+def positions_in_range(lam):
+    return [p for p in range(rs.N) if gf.poly_eval(lam, gf.alpha_pow(-p)) == 0]
+
+
+def solve(matrix, rhs):
+    """x with matrix x = rhs over GF(2^10); the matrix is square and nonsingular."""
+    size = len(rhs)
+    rows = [list(row) + [value] for row, value in zip(matrix, rhs)]
+    for column in range(size):
+        pivot = next(r for r in range(column, size) if rows[r][column])
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = gf.inv(rows[column][column])
+        rows[column] = [gf.mul(scale, a) for a in rows[column]]
+        for r in range(size):
+            if r != column and rows[r][column]:
+                factor = rows[r][column]
+                rows[r] = [a ^ gf.mul(factor, b) for a, b in zip(rows[r], rows[column])]
+    return [row[-1] for row in rows]
+
+
+PARITY_VANDERMONDE = [[gf.alpha_pow(j * p) for p in range(rs.NPAR)] for j in range(rs.NPAR)]
+
+
+def pattern_for_locator(lam, rng):
+    """Error pattern on the 30 parity positions for which the riBM returns a multiple of lam.
+
+    The first L syndromes are drawn at random and the rest follow from the recurrence that lam
+    defines. A draw whose shortest recurrence is shorter than L is drawn again.
+    """
+    length = len(lam) - 1
+    while True:
+        synd = [rng.randrange(1024) for _ in range(length)]
+        for j in range(length, rs.NPAR):
+            value = 0
+            for i in range(1, length + 1):
+                value ^= gf.mul(lam[i], synd[j - i])
+            synd.append(value)
+        found, _, found_length, _ = rs.ribm(synd)
+        scale = found[0]
+        padded = lam + [0] * (rs.T + 1 - len(lam))
+        if found_length == length and scale and found == [gf.mul(scale, c) for c in padded]:
+            break
+
+    # The parity positions' Vandermonde matrix is nonsingular, so every syndrome vector has a pattern.
+    values = solve(PARITY_VANDERMONDE, synd)
+    pattern = [0] * rs.N
+    for position, value in enumerate(values):
+        pattern[rs.N - 1 - position] = value
+    assert rs.syndromes(pattern) == synd
+    return pattern
+
+
 def status_word(status):
     return (status["uncorrectable"] << 11) | (status["early"] << 10) | (status["count"] & 0x3FF)
 
@@ -143,33 +219,104 @@ def tile_cases(rng):
     return cases
 
 
+# Locators built by hand, with the parity errors that give them. Each plan is the positions that must be
+# roots (a repeat is a repeated root), the register length L and what makes up the rest of the locator:
+# distinct roots at other positions in range (with one rootless quadratic unless a root repeats), roots at
+# positions 544 to 1022, which the search never visits, or random coefficients.
+HEADER_ROOT_PLANS = [
+    ((543,), 2, "outside"),
+    ((543,), 15, "in_range"),
+    ((543,), 9, "random"),
+    ((543,), 15, "outside"),
+    ((542,), 3, "in_range"),
+    ((542,), 15, "random"),
+    ((542,), 8, "in_range"),
+    ((542,), 12, "outside"),
+    ((543, 542), 15, "in_range"),
+    ((543, 542), 6, "outside"),
+]
+
+REPEATED_ROOT_PLANS = [
+    ((543, 543), 2, "in_range"),
+    ((0, 0), 15, "in_range"),
+    (("any", "any"), 8, "in_range"),
+    ((542, 542), 15, "random"),
+    (("any", "any", "any"), 5, "in_range"),
+    (("any", "any", "other", "other"), 10, "in_range"),
+]
+
+
+def planned_locator(forced, length, rest, rng):
+    named = {}
+    for label in forced:
+        if isinstance(label, str) and label not in named:
+            named[label] = rng.choice([p for p in range(rs.N) if p not in named.values()])
+    forced = [named.get(label, label) for label in forced]
+    free = length - len(forced)
+    while True:
+        if rest == "in_range" and len(set(forced)) < len(forced):
+            lam = locator(forced + random_positions(rng, free, pool=[p for p in range(rs.N) if p not in forced]))
+        elif rest == "in_range":
+            others = random_positions(rng, free - 2, pool=[p for p in range(rs.N) if p not in forced])
+            lam = poly_mul(locator(forced + others), rootless_quadratic(rng))
+        elif rest == "outside":
+            lam = locator(forced + rng.sample(range(rs.N, gf.ORDER), free))
+        else:
+            cofactor = [1] + [rng.randrange(1024) for _ in range(free - 1)] + [rng.randrange(1, 1024)]
+            lam = poly_mul(locator(forced), cofactor)
+        if len(positions_in_range(lam)) != length:
+            return lam, sorted(set(forced), reverse=True)
+
+
+def locator_cases(rng):
+    cases = []
+    for kind, plans in (("header_root", HEADER_ROOT_PLANS), ("repeated_root", REPEATED_ROOT_PLANS)):
+        for forced, length, rest in plans:
+            lam, roots = planned_locator(forced, length, rest, rng)
+            pattern = pattern_for_locator(lam, rng)
+            word = rs.encode(random_message(rng))
+            received = [a ^ b for a, b in zip(word, pattern)]
+
+            # every such word passes the early test and is flagged late
+            _, status = rs.decode(received)
+            found = [p for p, _ in status["roots"]]
+            assert not status["early"] and status["late"] and status["length"] == length
+            assert all(p in found for p in roots)
+            if kind == "repeated_root":
+                odd = rs.odd_part(lam)
+                assert all(gf.poly_eval(odd, gf.alpha_pow(-p)) == 0 for p in roots)
+                assert len(set(forced)) < len(forced)
+            label = "%s_%s" % (kind, "_".join(str(p) for p in roots)) if kind == "header_root" else kind
+            cases.append((label, word, received, sum(1 for symbol in pattern if symbol)))
+    return cases
+
+
 def summarize(results):
     table = {}
     for kind, sent, received, count, output, status in results:
         group = kind.rsplit("_", 1)[0] if kind.startswith(("random_", "heavy_")) else kind
         row = table.setdefault(group, {"words": 0, "early": 0, "late": 0, "corrected": 0,
-                                       "miscorrected": 0, "flagged_changed": 0,
-                                       "zero_value_root": 0})
+                                       "miscorrected": 0, "flagged_changed": 0, "header_root": 0})
         row["words"] += 1
         row["early"] += status["early"]
         row["late"] += status["late"]
-        row["zero_value_root"] += any(value == 0 for _, value in status["roots"])
+        row["header_root"] += any(position >= rs.N - 2 for position, _ in status["roots"])
         if not status["uncorrectable"]:
             row["corrected" if output == sent else "miscorrected"] += 1
         elif output != received:
             row["flagged_changed"] += 1
-    lines = ["%-22s %6s %6s %6s %10s %13s %16s %16s" % ("class", "words", "early", "late", "corrected",
-                                                          "miscorrected", "flagged_changed", "zero_value_root")]
+    columns = ("words", "early", "late", "corrected", "miscorrected", "flagged_changed", "header_root")
+    lines = ["%-22s" % "class" + "".join(" %15s" % name for name in columns)]
     for group, row in table.items():
-        lines.append("%-22s %6d %6d %6d %10d %13d %16d %16d" % (
-            group, row["words"], row["early"], row["late"], row["corrected"], row["miscorrected"],
-            row["flagged_changed"], row["zero_value_root"]))
+        lines.append("%-22s" % group + "".join(" %15d" % row[name] for name in columns))
     return lines
 
 
 def write_tile(rng):
+    # The built locators draw from a generator of their own, so the other vectors keep their words.
+    cases = tile_cases(rng) + locator_cases(random.Random(SEED + 1))
     results = []
-    for kind, sent, received, count in tile_cases(rng):
+    for kind, sent, received, count in cases:
         output, status = rs.decode(received)
         results.append((kind, sent, received, count, output, status))
 
@@ -184,8 +331,8 @@ def write_tile(rng):
         status_lines.append(hex_line(status_word(status)))
     write_file("tile_rx.hex", ["received words"] + layout + summary, rx_lines)
     write_file("tile_out.hex", ["decoder output words"] + layout, out_lines)
-    write_file("tile_status.hex", ["one line per codeword: bit 11 uncorrectable, bit 10 early, bits 9:0 root count"],
-               status_lines)
+    write_file("tile_status.hex",
+               ["one line per codeword: bit 11 uncorrectable, bit 10 early, bits 9:0 symbols corrected"], status_lines)
     return summary
 
 

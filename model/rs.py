@@ -93,7 +93,10 @@ FORNEY_SHIFT = 30
 
 
 def decode(word):
-    """Decode a received word (sent order). Returns (output word, status dict)."""
+    """Decode a received word (sent order). Returns (output word, status dict).
+
+    A flagged word, early or late, leaves as received with a count of 0.
+    """
     synd = syndromes(word)
     lam, omega, length, _ = ribm(synd)
     lam_degree = degree(lam)
@@ -102,16 +105,22 @@ def decode(word):
               "count": 0, "late": False, "uncorrectable": early, "roots": []}
     if early:
         return list(word), status
+
     lam_odd = odd_part(lam)
-    output = list(word)
     roots = []
     for position in range(N - 1, -1, -1):
         z = alpha_pow(-position)
         if poly_eval(lam, z) != 0:
             continue
         value = mul(mul(poly_eval(omega, z), alpha_pow(-position * FORNEY_SHIFT)), inv(poly_eval(lam_odd, z)))
-        output[N - 1 - position] ^= value
         roots.append((position, value))
-    count = len(roots)
-    status.update(count=count, late=count != length, uncorrectable=count != length, roots=roots)
+    late = len(roots) != length
+    status.update(late=late, uncorrectable=late, roots=roots)
+    if late:
+        return list(word), status
+
+    output = list(word)
+    for position, value in roots:
+        output[N - 1 - position] ^= value
+    status["count"] = len(roots)
     return output, status

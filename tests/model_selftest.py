@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Checks the reference model against independent arithmetic and re-decodes the stored vectors.
 
-With --bad-input a corrupted codeword and a wrong expected value are fed in, and the run must fail.
+With --bad-input a corrupted codeword, a wrong expected value and a changed flagged output are fed in,
+and the run must fail three checks.
 """
 
 import os
@@ -251,8 +252,46 @@ def _():
         require(frame.beats(decoded) == output[68 * index:68 * index + 68], "output of codeword %d" % index)
         packed = (result["uncorrectable"] << 11) | (result["early"] << 10) | result["count"]
         require(packed == status[index], "status of codeword %d" % index)
-        if result["early"]:
-            require(decoded == word and result["count"] == 0, "early codeword %d changed" % index)
+
+
+@check("every flagged codeword leaves unchanged with a count of 0")
+def _():
+    received = read_hex("tile_rx.hex")
+    output = read_hex("tile_out.hex")
+    status = read_hex("tile_status.hex")
+    flagged = [index for index, word in enumerate(status) if word >> 11 & 1]
+    require(flagged, "no flagged tile vector")
+    if BAD_INPUT:
+        output[68 * flagged[-1] + 67] ^= 0x001
+    for index in flagged:
+        beats = slice(68 * index, 68 * index + 68)
+        require(output[beats] == received[beats], "tile codeword %d changed" % index)
+        require(status[index] & 0x3FF == 0, "tile codeword %d count %d" % (index, status[index] & 0x3FF))
+
+    # flits of flagged lane codewords are the received flit beats
+    for name in ("clean", "light", "full", "heavy"):
+        words = read_hex("lane_%s_cw.hex" % name)
+        flits = read_hex("lane_%s_flits.hex" % name)
+        kinds = read_hex("lane_%s_kind.hex" % name)
+        data = [index for index, kind in enumerate(kinds) if not kind]
+        for number, index in enumerate(data):
+            stored = flits[65 * number:65 * number + 65]
+            if stored[64] >> 20 & 1:
+                word = frame.from_beats(words[68 * index:68 * index + 68])
+                require(stored[:64] == frame.flit_beats(word) and stored[64] & 0xFFFFF == frame.header(word),
+                        "lane %s codeword %d changed" % (name, index))
+
+    # fresh words with 16 to 20 errors, decoded by the model
+    seen = 0
+    for trial in range(60):
+        word = list(codewords[trial % len(codewords)])
+        for position in rng.sample(range(rs.N), 16 + trial % 5):
+            word[rs.N - 1 - position] ^= rng.randrange(1, 1024)
+        decoded, result = rs.decode(word)
+        if result["uncorrectable"]:
+            seen += 1
+            require(decoded == word and result["count"] == 0, "random flagged word %d changed" % trial)
+    require(seen > 0, "no random word flagged")
 
 
 @check("lane vectors re-decode to the stored flits")
