@@ -8,6 +8,8 @@
     "rtl/tile/syndrome.v",
     "rtl/tile/ribm_element.v",
     "rtl/tile/ribm.v",
+    "rtl/tile/root_group.v",
+    "rtl/tile/root_search.v",
     "rtl/tile/chien_forney.v",
     "rtl/tile/dec_tile.v"
   ],
@@ -43,7 +45,8 @@
       "+test=clock +seed=5",
       "+test=test_mode +seed=6",
       "+test=abandon +seed=7",
-      "+test=reset +seed=8"
+      "+test=reset +seed=8",
+      "+test=alternate +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,6 +10,8 @@
     "rtl/tile/syndrome.v",
     "rtl/tile/ribm_element.v",
     "rtl/tile/ribm.v",
+    "rtl/tile/root_group.v",
+    "rtl/tile/root_search.v",
     "rtl/tile/chien_forney.v",
     "rtl/tile/dec_tile.v",
     "rtl/top/pass_through.v",

@@ -139,10 +139,11 @@ Second review
      - Uncorrectable codewords leave with symbols changed, although a root-count search of about 85
        positions a cycle fits the tile's cell ceiling.
      - serious
-     - Not built yet. The search would have to finish before corrected beat 0 leaves, which the 3 spare
-       cycles of latency do not allow at 85 positions a cycle; it needs its own study of latency and
-       size. Listed as an open item.
-     - open item in the README
+     - A root search of 109 positions a cycle ahead of the corrector counts the roots over all 544
+       positions in five cycles and decides the codeword before its first error beat leaves; the decode
+       latency grows from 41 to 44 cycles (Plan of the receive cluster, section "Root search").
+     - tile bench, every run (uncorrectable codewords checked to leave with error beats of zero);
+       top bench, run ``test=uncorrectable``
    * - S3
      - A legal flit whose first beat equals the marker drops lock in a slot where none is due, and a
        resent copy drops it again.
@@ -157,3 +158,89 @@ Second review
        lock if AM_PERIOD changes, and CONFIG_APPLIED stays low until it is applied.
      - top bench, runs ``test=config_reset`` and ``test=resets`` (reg_rst_n alone with traffic
        running)
+
+Review of the root search
+-------------------------
+
+The root search (Plan of the receive cluster, section "Root search") was reviewed before its layout by a
+reviewer with no part in it, who was given the requirements, the changed plan and the interface. The
+cases worked were a correctable word with 15 errors, an early flag, a count flag with a root at a header
+position, a repeated root, codewords 68 cycles apart, a relock and a lane disable, with the budgets of
+latency, stage depth and cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The reference model and its vectors still corrected the roots of a count-flagged word (a locator
+       of degree 3 with roots at positions 543 and 100 and one outside the code changes the header),
+       against the new rule that such a word leaves unchanged.
+     - serious
+     - The model leaves every flagged codeword unchanged with a count of 0; the vectors were written
+       again, with words whose locator has a root at position 543 or 542 and words with a repeated root.
+     - model self-test (every flagged codeword leaves unchanged); tile bench, run ``test=stream``
+   * - V2
+     - The count stage (109 flags added to the running count and saturated) has no stated timing; a
+       carry-save tree of 109 inputs is deeper than the evaluation stage.
+     - serious
+     - None in the design: the stage is timed in layout, and the tile's stage slack report lists it as
+       ``root_count``.
+     - tile stage slack report, stage ``root_count``
+   * - V3
+     - The evaluation stage met 711 ps with no margin in synthesis's estimate; each term bit drives
+       about 550 XOR inputs, and layout will lose tens of ps.
+     - serious
+     - The evaluation is built in groups of eight positions that keep their borders in synthesis, so
+       that wires stay local; the stage is timed in layout.
+     - tile stage slack report, stage ``root_flags``
+   * - V4
+     - The term registers take the solver's last iteration through a select, which lengthens the
+       solver's path for elements 15 to 30.
+     - moderate
+     - None in the design: the select is on the term registers' own input, not on the solver's
+       registers; the path is timed in layout.
+     - tile stage slack report, stage ``root_search_terms``
+   * - V5
+     - Where the status takes L, the early flag and the verdict is not stated; with codewords back to
+       back the solver's k is overwritten from cycle 73, so a status taken from the solver reports the
+       next codeword's length.
+     - moderate
+     - One verdict register per tile is loaded at the end of cycle 40 and read by the status at the end
+       of cycle 108 (Plan, section "Root search").
+     - tile bench, run ``test=alternate`` (flagged and correctable codewords back to back)
+   * - V6
+     - Every tile gains at least 269 registers, so the top's chains, which start with the tiles' chains,
+       grow past 1,000 flops.
+     - moderate
+     - The top's chain count is derived again at its layout (Plan, section "Test").
+     - our floorplan and scan check of the top
+   * - V7
+     - The lock rules still gave the marker-slot verdict in cycle 107.
+     - moderate
+     - Changed to cycle 110.
+     - top bench, run ``test=markers``
+   * - V8
+     - The interface left the end of a lane's drain undefined for a codeword whose last beat reaches the
+       aligner in the cycle in which the drain ends.
+     - minor
+     - The interface now says that the drain ends in the first cycle with no flit in progress and none
+       due in the decoder, and that a codeword whose last beat comes in or after that cycle is dropped.
+     - top bench, run ``test=lane_enable``
+   * - V9
+     - The Chien search was said to load three cycles after the solver's result is final, which is four
+       cycles by the pipeline table.
+     - minor
+     - The text names the cycle (the end of cycle 37).
+     - none needed
+   * - V10
+     - Flit beat 63 is still held three cycles for the status, which the verdict no longer needs.
+     - minor
+     - Kept: the status also carries the count for the counters, and the interface's timing of beat 63
+       stays as it is.
+     - none needed

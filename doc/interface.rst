@@ -64,8 +64,8 @@ bit ``20+80j+i``. ``flit_sof`` is high with beat 0, and ``flit_header`` then hol
 the codeword is flagged uncorrectable. ``flit_header`` holds its value between flits, and ``flit_data`` is
 zero while ``flit_valid`` is low.
 
-If the last beat of a codeword is on ``rx_data`` in cycle 0, flit beats 0 to 62 leave in cycles 41 to 103,
-and beat 63 leaves in cycle 107, with the uncorrectable flag. The decode latency is therefore 41 cycles for
+If the last beat of a codeword is on ``rx_data`` in cycle 0, flit beats 0 to 62 leave in cycles 44 to 106,
+and beat 63 leaves in cycle 110, with the uncorrectable flag. The decode latency is therefore 44 cycles for
 every flit codeword at every bit offset. The flits of one lane never overlap, because codewords arrive at
 least 68 cycles apart.
 
@@ -76,12 +76,12 @@ being confirmed, give no flit. An uncorrectable codeword still gives its flit, w
 Output of an uncorrectable codeword
 -----------------------------------
 
-A codeword whose key equation fails the early test (the degree of the error locator differs from its
-register length, or the length exceeds 15) leaves unchanged with the flag set. A codeword that passes the
-early test but whose Chien search finds a number of roots other than the register length is flagged
-late. Its beats have already left, so each root that was found has been corrected with its Forney value,
-and the inverse of zero is taken as zero. This differs from the requirement that an uncorrectable codeword
-pass unchanged; it is listed as an open item. The reference model gives the exact output in every case.
+A codeword is uncorrectable when its key equation fails the early test (the degree of the error locator
+differs from its register length, or the length exceeds 15), or when the error locator has a number of
+distinct roots among the 544 positions other than the register length. Both are decided before the
+codeword's first beat leaves, so every uncorrectable codeword leaves exactly as it was received, with
+flit_uncorrectable set on beat 63. As a flit codeword it adds 1 to UNCORRECTABLE and nothing to the other
+counters. The reference model gives the exact output in every case.
 
 Pass-through
 ------------
@@ -170,11 +170,16 @@ that sets it enables the lane.
 Lane enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane is disabled at a flit boundary: the core waits until no flit of the lane is in progress at the flit
-port, holds the lane in reset with its clock running for 8 cycles, then stops the lane's clocks. Codewords
-whose flit has not started are dropped. An enabled lane gets its clocks back with the reset held for 8
-cycles and then starts in search. While the core reset is asserted, the clocks of every lane run, so that
-the synchronous reset reaches all of them.
+A lane is disabled at a flit boundary. The lane drains until the first cycle in which it has no flit in
+progress at the flit port and no codeword in its decoder that is due to give a flit, then the core holds
+it in reset with its clock running for 8 cycles and stops the lane's clocks. A codeword whose last beat
+leaves the aligner before the drain ends is decoded and its flit is sent whole, and a codeword whose last
+beat comes later is dropped. With back-to-back data the lane stops in the gap that follows a marker
+slot, so a disable takes effect within AM_PERIOD codewords (AM_PERIOD times 68 cycles) plus 110 cycles. A
+bundle that sets the enable bit again while the lane drains cancels the disable, and the lane goes on
+without a reset. An enabled lane gets its clocks back with the reset held for 8 cycles and then starts in
+search. While the core reset is asserted, the clocks of every lane run, so that the synchronous reset
+reaches all of them.
 
 Resets
 ------

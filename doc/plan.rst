@@ -78,7 +78,7 @@ decodes, and its corrected first beat is not the marker      lock lost at once
 third miss in a row                                          lock lost
 ===========================================================  ==================================
 
-The verdict on a marker slot is known in cycle 107 after its last beat (its status), well before the next
+The verdict on a marker slot is known in cycle 110 after its last beat (its status), well before the next
 marker slot, even at AM_PERIOD 2. A codeword in a slot where no marker is due is never judged, so a flit
 whose first beat happens to equal the marker is delivered as usual and lock is kept. Judging the marker
 slot after decoding keeps lock through a burst that the code corrects (for example 8 symbol errors in the
@@ -111,12 +111,15 @@ computes it, ``frame.py`` the bit order of beats, header and flit and the marker
 ``make_cases.py`` writes the vectors in ``tests/cases``. The decoder follows the tile step by step: the
 syndromes, 30 riBM iterations with the register length taken as described above, the early test, the
 Chien search from position 543 down to 0, and the error value z^30 omega(z) / Lambda_odd(z) with the
-inverse of zero taken as zero. An early-flagged codeword leaves unchanged with a count of 0. Otherwise every
-root is corrected and counted, and the late flag is set when the count differs from L.
+inverse of zero taken as zero. The late flag is set when the number of roots found among positions 0 to
+543 differs from L. A codeword with either flag leaves exactly as received, with a count of 0. Otherwise
+every root is corrected, and the count is the number of symbols corrected, which equals L.
 
-A codeword that passes the early test has deg Lambda = L of at most 15, so it has at most 15 roots and the
-4-bit status_count always holds the count. A Lambda that is zero has no degree and counts as early. We
-never saw one, nor a zero lambda_0, in 3,000 random words with 16 to 20 errors.
+A codeword that passes the early test has deg Lambda = L of at most 15, so the count fits the 4-bit
+status_count. A Lambda that is zero has no degree and counts as early. We never saw one, nor a zero
+lambda_0, in 3,000 random words with 16 to 20 errors. A repeated root of Lambda makes Lambda_odd zero
+there, which is where the inverse of zero arises. Such a Lambda has fewer distinct roots than its degree,
+so the codeword is always flagged late and the value is never applied.
 
 Test vectors
 ~~~~~~~~~~~~
@@ -128,9 +131,9 @@ starting with ``//`` are comments. Each file's first line names the generator an
 =========================  ==================================================================================
 file                       contents
 =========================  ==================================================================================
-tile_rx.hex                535 received codewords, 68 beats each, with a comment naming each one's class
+tile_rx.hex                559 received codewords, 68 beats each, with a comment naming each one's class
 tile_out.hex               the decoder's output codeword for each, 68 beats
-tile_status.hex            one line a codeword: bit 11 uncorrectable, bit 10 early, bits 9:0 root count
+tile_status.hex            one line a codeword: bit 11 uncorrectable, bit 10 early, bits 9:0 symbols corrected
 marker.hex                 the marker codeword, 68 beats
 lane_NAME_cw.hex           24 received codewords of one lane, 68 beats each, a marker at every fourth
 lane_NAME_flits.hex        for each data codeword in order, its 64 flit beats from the decoder output, then
@@ -140,16 +143,39 @@ lane_NAME_kind.hex         one line a codeword, 1 for a marker and 0 for data
 
 The tile set has clean codewords, 8 codewords for each error count from 1 to 15 (with c_543, c_542 or both
 among the positions), 17 with errors in parity only, 3 with all 8 symbols of beat 0 hit, 3 with all 8
-symbols of beat 67 hit, one with 15 errors in the header and parity, and the marker codeword clean and
-with its first beat hit in all 8 symbols. It also has 360 codewords with 16 to 20 random errors and 24
-more whose patterns were chosen because they raise the early flag, which random patterns rarely do.
+symbols of beat 67 hit, one with 15 errors in the header and parity, the marker codeword clean and with
+its first beat hit in all 8 symbols, and 8 whose leading syndromes are zero (7, 9, 11 and 13 errors). It
+also has 360 codewords with 16 to 20 random errors and 24 more whose patterns were chosen because they
+raise the early flag, which random patterns rarely do.
 
 =====================  =====  =====  ====  =================  =================================
 16 to 20 errors        words  early  late  not flagged        flagged and changed by the output
 =====================  =====  =====  ====  =================  =================================
-random patterns        360    1      359   0                  163
+random patterns        360    1      359   0                  0
 chosen for early       24     24     0     0                  0
 =====================  =====  =====  ====  =================  =================================
+
+Two of the random patterns have a root at c_543 or c_542. Late-flagged words with a root in the header
+and locators with a repeated root are too rare to draw at random, so the last 16 words are built from a
+chosen Lambda. We draw the first L syndromes at random, extend them to S_29 by the recurrence that Lambda
+defines, and check that the riBM returns a multiple of that Lambda with register length L. The error
+values on the 30 parity positions then follow from their 30 by 30 Vandermonde system, which is always
+solvable, so each word has about 30 symbol errors, all in parity. Every built word passes the early test
+and is flagged late.
+
+=====================  =====  ===========================================================================
+built class            words  Lambda
+=====================  =====  ===========================================================================
+header_root_543        4      a root at position 543, L from 2 to 15
+header_root_542        4      a root at position 542, L from 3 to 15
+header_root_543_542    2      roots at both, L of 6 and 15
+repeated_root          6      a double root at 543, 542, 0 or a random position (L = 2, 15, 15 and 8),
+                              a triple root (L = 5), and two double roots (L = 10)
+=====================  =====  ===========================================================================
+
+In the header classes the other factors of Lambda are roots at other positions with one quadratic that
+has no root in the field, roots at positions 544 to 1022 (which the search never visits), or random
+coefficients. The search meets the header root in beat 0, long before it can know that the word is late.
 
 The lanes are ``clean`` (no errors), ``light`` (0 to 7 symbol errors a data codeword), ``full`` (0 to 15)
 and ``heavy`` (0 to 15, and 16 to 20 in about a third of the data codewords, 8 of its 18 flagged). In
@@ -173,15 +199,17 @@ Self-test
 against the tables, every inverse, alpha^1023 = 1, the generator's 30 roots, zero syndromes for encoder
 output, correction of 0 to 15 random errors, the register length against k and deg Lambda, the riBM error
 value against the classical Forney value and the true error, the Chien load and step constants in register
-form, the bit order, and the marker. It then decodes every stored vector again and compares. It prints one
-line a check, ends with the number passed and failed, and exits non-zero on any failure. With
-``--bad-input`` it feeds a codeword with one parity bit flipped and a wrong expected output, and it must
-then fail two checks and exit with 1.
+form, the bit order, and the marker. It then decodes every stored vector again and compares, and checks
+that every flagged codeword, in the tile and lane vectors and in 60 fresh words with 16 to 20 errors,
+leaves exactly as received with a count of 0. It prints one line a check, ends with the number passed and
+failed, and exits non-zero on any failure. With ``--bad-input`` it feeds a codeword with one parity bit
+flipped, a wrong expected output and a flagged tile vector with one output bit changed, and it must then
+fail three checks and exit with 1.
 
 Decoder tile (level dec_tile)
 -----------------------------
 
-The tile is the three decoder units, registered at every port, with one fixed latency. It takes aligned
+The tile is the four decoder units, registered at every port, with one fixed latency. It takes aligned
 beats with a first-beat flag and returns, for every beat of every complete codeword, an error beat in the
 same layout, so that the corrected beat is the received beat XOR the error beat. It also returns a status
 per codeword. A codeword is complete when ``in_valid`` is high for 68 consecutive cycles with ``in_first``
@@ -216,7 +244,55 @@ each is held in 12 register copies, one per group of about 4 elements, and synth
 groups of 8 the solver missed 711 ps by about 80 ps in trial synthesis.
 
 Early flag: after the 30th iteration the codeword is flagged uncorrectable when the degree of Lambda
-differs from L or L exceeds 15. An early flag suppresses every correction of the codeword.
+differs from L or L exceeds 15.
+
+Root search
+~~~~~~~~~~~
+
+A codeword that passes the early test can still be uncorrectable: its Lambda then has fewer than L
+distinct roots among the 544 positions. The requirement is that such a codeword pass unchanged, so the
+count of roots must be known before its first error beat leaves the tile. The root search evaluates
+Lambda at all 544 positions in five cycles, 109 positions a cycle, and compares the count with L. The
+corrector's Chien search starts three cycles later than it would otherwise and takes the verdict in the
+cycle of its first error value.
+
+The search's term registers take the locator of the riBM's last iteration in the same clock edge as the
+solver's own registers, so the first group (positions 0 to 108) is evaluated in the cycle in which the
+result is final, with no select in front of the XOR trees. Each later cycle steps term j by
+alpha^(-109 j), and position m of a group multiplies term j by alpha^(-m j), so group g covers positions
+109 g to 109 g + 108. The last group's top position, 544, lies outside the codeword and is masked. The
+109 zero flags of each group are registered, and the next cycle adds their count to a running count
+that saturates at 16. The count is final in cycle 40 (see Pipeline), where it is compared with L.
+
+A codeword is uncorrectable when the early flag is raised or the count differs from L. A repeated root
+counts once, so a Lambda with a repeated root is flagged, as is one with a root outside the 544
+positions. An uncorrectable codeword gets error beats of zero. The verdict, the early flag and the count
+are loaded into one register of the tile at the end of cycle 40, which the output register reads for
+error beats 1 to 67 and the status register reads at the end of cycle 108. The next codeword's verdict
+is loaded at that same edge at the earliest, so the status always takes its own codeword's.
+
+We compared two structures for the search, both within the three cycles of latency that the plan held in
+reserve (41 to 44) and the tile's ceiling of 86,000 synthesized cells.
+
+===========================  ==========================================  ===============================
+                             parallel evaluation at 109 positions a      additive transform over the
+                             cycle (built)                               whole field, masked
+===========================  ==========================================  ===============================
+points a cycle               109 (544 in 5 cycles)                       205 (1,024 in 5 cycles)
+cells                        28,557 in trial synthesis of the unit       about 35,000 by count: 13
+                             alone; the tile went from 42,259 to         cosets of 16 points a cycle,
+                             69,332                                      each a shift of Lambda to the
+                                                                         coset (about 800 XOR) and four
+                                                                         butterfly levels (about 1,900)
+logic depth of the stage     one constant multiplier, a 16-input XOR     shift plus four levels of
+                             and a 10-input zero test; met 711 ps with   constant multiplier and adder,
+                             0 ps to spare by synthesis's estimate       about 28 XOR levels: two stages
+latency                      44 (search in cycles 34 to 40)              45 or more
+===========================  ==========================================  ===============================
+
+The transform evaluates Lambda at every element of GF(2^10), of which only the 544 code positions
+count, so it computes 1.9 times as many points; each point is cheaper, but not by enough, and its depth
+needs a second stage that the latency does not have. We built the parallel evaluation.
 
 Chien search and Forney
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,14 +312,13 @@ value on correctable words. The inverse of Lambda_odd is logic, with the inverse
 pipeline stage of its own. We take it through the norm: inv(a) = a^32 inv(a^33), where a^33 lies in
 GF(2^5), so its inverse is a 32-entry table. The evaluation stage also registers Lambda_odd^32, which is
 linear in the Chien terms; the inverse stage registers omega' Lambda_odd^32 and inv(Lambda_odd^33), and the
-last stage multiplies them. This took the inverse stage from about 666 ps to 630 ps in trial synthesis. The error value is gated by the root flag and by the early flag.
+last stage multiplies them. This took the inverse stage from about 666 ps to 630 ps in trial synthesis.
+The error value is gated by the root flag, and the tile's output register takes it only when the root
+search has found the codeword correctable.
 
-The search counts the roots over all 544 positions, parity positions included. When the count differs
-from L the codeword is flagged late. A late flag is known only after the last position, so beats already
-sent keep the corrections made on them: every root found is corrected with its Forney value. The
-requirement that an uncorrectable codeword pass unchanged is met only for early-flagged codewords. Deciding
-before the first beat leaves would take a root search of about 85 positions a cycle ahead of the
-corrector; this is an open item (see the design review, and the README's list of open items).
+The Chien search loads its terms at the end of cycle 37, three cycles later than the solver's result
+would allow. The solver holds its result until the next codeword's syndromes arrive, at least 68 cycles
+later, so the delay needs no register for the locator and evaluator.
 
 Status
 ~~~~~~
@@ -251,9 +326,9 @@ Status
 =======================  ===========================================================================
 field                    value
 =======================  ===========================================================================
-status_count (4 bits)    roots found and corrected, 0 for an early-flagged codeword
+status_count (4 bits)    symbols corrected: L for a correctable codeword, 0 for an uncorrectable one
 status_early             early flag
-status_uncorrectable     early flag or late flag
+status_uncorrectable     early flag, or a root count that differs from L
 =======================  ===========================================================================
 
 Cluster top (level rx_cluster)
@@ -290,14 +365,14 @@ Codeword buffer
 The SRAM is used as a ring of 192 beats, three beats to a 240-bit word (bits 255:240 unused). A cycle
 counter modulo 3, common to all lanes, gives one slot in three to the write and one to the read, so a
 single-port SRAM serves a write and a read every three cycles. Every aligned beat is written, whatever the
-lock state, and each beat is read back a fixed 103 cycles after it left the aligner: in the cycle after a
+lock state, and each beat is read back a fixed 106 cycles after it left the aligner: in the cycle after a
 read, position 0 of the word goes straight from rd_out to the corrector, and positions 1 and 2 are held in
 a 160-bit register for the next two cycles. The SRAM drives rd_out only in the cycle after a read (our
 model gives X in every other cycle), so nothing relies on it holding. The slot phase is chosen so that the
 first beat of each word read is the one due at the corrector in the cycle after the read.
 
-The 103-cycle delay spans the tile: beat 0 of a codeword leaves the aligner in cycle -65 (cycle 0 being
-the last beat on rx_data) and its error beat leaves the tile in cycle 38.
+The 106-cycle delay spans the tile: beat 0 of a codeword leaves the aligner in cycle -65 (cycle 0 being
+the last beat on rx_data) and its error beat leaves the tile in cycle 41.
 
 Pipeline
 --------
@@ -312,36 +387,39 @@ cycle  stage
 2      aligner output register
 3      tile input register
 4      last syndrome update
-5-34   riBM iterations 1 to 30
-35     Chien load, scaled to start at position 543; early flag
-36     Lambda, Lambda_odd and omega at the first 8 positions
-37     inverse
-38     error values in the tile output register (error beat 0)
-39     corrected beat 0 (its buffer word on rd_out in cycle 38)
-40     corrected beat 1
-41     flit beat 0 in the flit port register
-103    flit beat 62; Chien search of the last 8 positions (36 + 67)
-105    error beat 67 in the tile output register
-106    tile status
-107    flit beat 63 with flit_uncorrectable; marker slot verdict
+5-34   riBM iterations 1 to 30; root search terms take the last one
+35-39  root flags of positions 0-108, 109-217, 218-326, 327-435, 436-543
+36-40  running root count; final in cycle 40, verdict
+38     Chien load, scaled to start at position 543
+39     Lambda, Lambda_odd and omega at the first 8 positions
+40     inverse
+41     error values in the tile output register (error beat 0), verdict
+       applied
+42     corrected beat 0 (its buffer word on rd_out in cycle 41)
+43     corrected beat 1
+44     flit beat 0 in the flit port register
+106    flit beat 62; Chien search of the last 8 positions (39 + 67)
+108    error beat 67 in the tile output register
+109    tile status
+110    flit beat 63 with flit_uncorrectable; marker slot verdict
 =====  =================================================================
 
-The decode latency is 41 cycles against the requirement's 44. The three spare cycles are a reserve: a
-stage is added only where a placed timing report shows the need. The pipeline never stalls, so the latency
-is the same for every flit codeword. Two codewords of a lane complete at least 68 cycles apart, even across
-a relock, so the solver (30 cycles busy) and the Chien unit (68 cycles busy) never overlap. Flit beat 63
-is held for three cycles until the status is in, inside the four idle cycles of each 68. The pass-through
-is exactly 2 cycles.
+The decode latency is 44 cycles, the requirement's bound. The plan held three cycles in reserve, and the
+root search took them. The pipeline never stalls, so the latency is the same for every flit codeword. Two
+codewords of a lane complete at least 68 cycles apart, even across a relock, so the solver (30 cycles
+busy), the root search (7 cycles) and the Chien unit (68 cycles) never overlap. Flit beat 63 is held for
+three cycles until the status is in, inside the four idle cycles of each 68. The pass-through is exactly
+2 cycles.
 
 Clocks, resets and modes
 ------------------------
 
-========  ======  ========  ========  ========================================================
-clock     port    func      shift     notes
-========  ======  ========  ========  ========================================================
-clk       clk     0.711 ns  5.0 ns    core; 1.40625 GHz rounded down to a whole picosecond
-reg_clk   reg_clk 5.0 ns    5.0 ns    register port; asynchronous to clk
-========  ======  ========  ========  ========================================================
+========  ========  ========  ========  ========================================================
+clock     port      func      shift     notes
+========  ========  ========  ========  ========================================================
+clk       clk       0.711 ns  5.0 ns    core; 1.40625 GHz rounded down to a whole picosecond
+reg_clk   reg_clk   5.0 ns    5.0 ns    register port; asynchronous to clk
+========  ========  ========  ========  ========================================================
 
 Every clock in every mode has 10 ps hold and 21 ps setup uncertainty. Every cell and net has 5% derate,
 and the SRAM, which has only a typical timing view, 10%. The timing corners are SS (0.63 V, 100 C) for

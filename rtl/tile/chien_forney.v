@@ -3,7 +3,8 @@
 // scaled to the first group and stepped by a constant each clock. The next stages
 // evaluate Lambda, its odd part, the odd part's conjugate (its 32nd power) and
 // omega * z^30 in 8 lanes, then take the inverse of the odd part in two factors,
-// and the error value is the product of all where Lambda(z) = 0.
+// and the error value is the product of all where Lambda(z) = 0. Whether the
+// codeword is corrected at all is decided ahead of it by the root search.
 
 module chien_forney (
     input  wire         clk,
@@ -11,48 +12,27 @@ module chien_forney (
     input  wire         load,
     input  wire [159:0] lambda,
     input  wire [149:0] omega,
-    input  wire [4:0]   length,
     output wire         error_valid,
     output wire         error_first,
-    output wire [79:0]  error_value,
-    output reg          count_done,
-    output reg  [3:0]   root_count,
-    output reg          count_early,
-    output reg  [4:0]   count_length
+    output wire         error_last,
+    output wire [79:0]  error_value
 );
 
     genvar j;
     genvar m;
 
-    // Early flag: deg(Lambda) != L or L > 15
-    wire [15:0] lambda_nonzero;
-
-    generate
-        for (j = 0; j < 16; j = j + 1) begin : degree
-            assign lambda_nonzero[j] = |lambda[10 * j +: 10];
-        end
-    endgenerate
-
-    wire early = (lambda_nonzero >> length) != 16'd1;
-
     // Position groups
     reg       search_valid;
     reg [6:0] group;
-    reg       search_early;
-    reg [4:0] search_length;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             search_valid <= 1'b0;
             group <= 7'd0;
-            search_early <= 1'b0;
-            search_length <= 5'd0;
         end
         else if (load) begin
             search_valid <= 1'b1;
             group <= 7'd0;
-            search_early <= early;
-            search_length <= length;
         end
         else if (search_valid) begin
             group <= group + 7'd1;
@@ -124,20 +104,17 @@ module chien_forney (
     reg evaluate_valid;
     reg evaluate_first;
     reg evaluate_last;
-    reg evaluate_correct;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             evaluate_valid <= 1'b0;
             evaluate_first <= 1'b0;
             evaluate_last <= 1'b0;
-            evaluate_correct <= 1'b0;
         end
         else begin
             evaluate_valid <= search_valid;
             evaluate_first <= search_first;
             evaluate_last <= search_last;
-            evaluate_correct <= search_valid && !search_early;
         end
     end
 
@@ -145,7 +122,6 @@ module chien_forney (
     reg        inverse_valid;
     reg        inverse_first;
     reg        inverse_last;
-    wire [7:0] root;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -162,6 +138,7 @@ module chien_forney (
 
     assign error_valid = inverse_valid;
     assign error_first = inverse_first;
+    assign error_last = inverse_last;
 
     // Lanes, lane m at position 543 - 8 k - m
     generate
@@ -262,10 +239,8 @@ module chien_forney (
                 if (!rst_n)
                     root_flag <= 1'b0;
                 else
-                    root_flag <= evaluate_correct && lambda_even == lambda_odd;
+                    root_flag <= evaluate_valid && lambda_even == lambda_odd;
             end
-
-            assign root[m] = root_flag;
 
             // Error value
             wire [9:0] product;
@@ -279,33 +254,5 @@ module chien_forney (
             assign error_value[79 - 10 * m -: 10] = root_flag ? product : 10'd0;
         end
     endgenerate
-
-    // Root count and status
-    reg [3:0] roots_found;
-    integer   r;
-
-    always @* begin
-        roots_found = 4'd0;
-        for (r = 0; r < 8; r = r + 1)
-            roots_found = roots_found + {3'd0, root[r]};
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            count_done <= 1'b0;
-            root_count <= 4'd0;
-            count_early <= 1'b0;
-            count_length <= 5'd0;
-        end
-        else begin
-            count_done <= inverse_last;
-            if (inverse_valid)
-                root_count <= (inverse_first ? 4'd0 : root_count) + roots_found;
-            if (inverse_first) begin
-                count_early <= search_early;
-                count_length <= search_length;
-            end
-        end
-    end
 
 endmodule

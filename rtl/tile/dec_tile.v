@@ -1,7 +1,8 @@
 // RS(544,514) decoder tile. Beats are registered, summed into syndromes, solved
-// by the riBM and searched by the Chien and Forney unit, which returns an error
-// beat for every received beat and a status word per codeword. The pipeline never
-// stalls, so error beat 0 leaves 36 clocks after the last beat was presented.
+// by the riBM, counted by the root search and corrected by the Chien and Forney
+// unit, which returns an error beat for every received beat and a status word per
+// codeword. An uncorrectable codeword gets error beats of zero. The pipeline never
+// stalls, so error beat 0 leaves 39 clocks after the last beat was presented.
 
 module dec_tile (
     input  wire        clk,
@@ -125,44 +126,93 @@ module dec_tile (
     wire [159:0] lambda;
     wire [149:0] omega;
     wire [4:0]   length;
+    wire [159:0] lambda_next;
+    wire         finishing;
     wire         solved;
 
     ribm u_ribm (
-        .clk      (tile_clk),
-        .rst_n    (reset_solver_n),
-        .start    (beat_last),
-        .syndrome (syndrome_next),
-        .lambda   (lambda),
-        .omega    (omega),
-        .length   (length),
-        .done     (solved)
+        .clk         (tile_clk),
+        .rst_n       (reset_solver_n),
+        .start       (beat_last),
+        .syndrome    (syndrome_next),
+        .lambda      (lambda),
+        .omega       (omega),
+        .length      (length),
+        .lambda_next (lambda_next),
+        .finishing   (finishing),
+        .done        (solved)
     );
+
+    // Root count over all 544 positions, done before the corrector's search begins
+    wire       result_valid;
+    wire       result_early;
+    wire       result_late;
+    wire [3:0] result_count;
+
+    root_search u_root_search (
+        .clk           (tile_clk),
+        .rst_n         (reset_search_n),
+        .finishing     (finishing),
+        .lambda_next   (lambda_next),
+        .load          (solved),
+        .lambda        (lambda),
+        .length        (length),
+        .result_valid  (result_valid),
+        .result_early  (result_early),
+        .result_late   (result_late),
+        .result_count  (result_count)
+    );
+
+    // The corrector's search starts three clocks after the solver, which holds its result until
+    // the next codeword's syndromes arrive at least 68 clocks later
+    reg [2:0] search_delay;
+
+    always @(posedge tile_clk) begin
+        if (!reset_search_n)
+            search_delay <= 3'd0;
+        else
+            search_delay <= {search_delay[1:0], solved};
+    end
 
     wire        error_valid;
     wire        error_first;
+    wire        error_last;
     wire [79:0] error_value;
-    wire        count_done;
-    wire [3:0]  root_count;
-    wire        count_early;
-    wire [4:0]  count_length;
 
     chien_forney u_chien_forney (
-        .clk          (tile_clk),
-        .rst_n        (reset_search_n),
-        .load         (solved),
-        .lambda       (lambda),
-        .omega        (omega),
-        .length       (length),
-        .error_valid  (error_valid),
-        .error_first  (error_first),
-        .error_value  (error_value),
-        .count_done   (count_done),
-        .root_count   (root_count),
-        .count_early  (count_early),
-        .count_length (count_length)
+        .clk         (tile_clk),
+        .rst_n       (reset_search_n),
+        .load        (search_delay[2]),
+        .lambda      (lambda),
+        .omega       (omega),
+        .error_valid (error_valid),
+        .error_first (error_first),
+        .error_last  (error_last),
+        .error_value (error_value)
     );
 
-    // Output registers, zero while not valid
+    // Verdict, known in the cycle of the first error value and held for the codeword
+    reg       verdict_uncorrectable;
+    reg       verdict_early;
+    reg [3:0] verdict_count;
+
+    wire uncorrectable_now = result_early || result_late;
+    wire uncorrectable = result_valid ? uncorrectable_now : verdict_uncorrectable;
+
+    always @(posedge tile_clk) begin
+        if (!reset_tile_n) begin
+            verdict_uncorrectable <= 1'b0;
+            verdict_early <= 1'b0;
+            verdict_count <= 4'd0;
+        end
+        else if (result_valid) begin
+            verdict_uncorrectable <= uncorrectable_now;
+            verdict_early <= result_early;
+            verdict_count <= result_count;
+        end
+    end
+
+    // Output registers, zero while not valid and for an uncorrectable codeword
     always @(posedge tile_clk) begin
         if (!reset_tile_n) begin
             out_valid <= 1'b0;
@@ -172,24 +222,28 @@ module dec_tile (
         else begin
             out_valid <= error_valid;
             out_first <= error_first;
-            out_error <= error_valid ? error_value : 80'd0;
+            out_error <= error_valid && !uncorrectable ? error_value : 80'd0;
         end
     end
 
-    // Status, held until the next codeword's pulse
+    // Status, one clock after the last error beat and held until the next codeword's
+    reg status_due;
+
     always @(posedge tile_clk) begin
         if (!reset_tile_n) begin
+            status_due <= 1'b0;
             status_valid <= 1'b0;
             status_count <= 4'd0;
             status_early <= 1'b0;
             status_uncorrectable <= 1'b0;
         end
         else begin
-            status_valid <= count_done;
-            if (count_done) begin
-                status_count <= root_count;
-                status_early <= count_early;
-                status_uncorrectable <= count_early || {1'b0, root_count} != count_length;
+            status_due <= error_last;
+            status_valid <= status_due;
+            if (status_due) begin
+                status_count <= verdict_uncorrectable ? 4'd0 : verdict_count;
+                status_early <= verdict_early;
+                status_uncorrectable <= verdict_uncorrectable;
             end
         end
     end

@@ -1,6 +1,8 @@
 // Key-equation solver, reformulated inversionless Berlekamp-Massey with 46
 // elements and one iteration a clock. The syndromes are loaded by start, then 30
 // iterations run and done marks the cycle in which lambda and omega are final.
+// The last iteration's locator is also given out as it is computed, in the cycle
+// marked by finishing.
 // Element 0's delta and gamma each drive a multiplier in every element, so both
 // are kept as one register per group of four elements, and the update decision
 // is made in each group from its own copy.
@@ -13,6 +15,8 @@ module ribm (
     output wire [159:0] lambda,
     output wire [149:0] omega,
     output wire [4:0]   length,
+    output wire [159:0] lambda_next,
+    output reg          finishing,
     output reg          done
 );
 
@@ -29,9 +33,11 @@ module ribm (
         if (!rst_n) begin
             iterate <= 1'b0;
             iteration <= 5'd0;
+            finishing <= 1'b0;
             done <= 1'b0;
         end
         else begin
+            finishing <= iterate && iteration == 5'd28;
             done <= iterate && iteration == 5'd29;
             if (start) begin
                 iterate <= 1'b1;
@@ -83,6 +89,7 @@ module ribm (
 
     // Elements
     wire [9:0] delta [0:ELEMENTS];
+    wire [9:0] delta_next [0:ELEMENTS-1];
 
     assign delta[ELEMENTS] = 10'd0;
 
@@ -114,7 +121,8 @@ module ribm (
                     .gamma         (gamma[10 * GROUP +: 10]),
                     .delta_zero    (delta_zero[10 * GROUP +: 10]),
                     .delta_above   (delta[i + 1]),
-                    .delta         (delta_zero)
+                    .delta         (delta_zero),
+                    .delta_next    (delta_next[i])
                 );
 
                 assign delta[i] = delta_zero[9:0];
@@ -129,7 +137,8 @@ module ribm (
                     .gamma         (gamma[10 * GROUP +: 10]),
                     .delta_zero    (delta_zero[10 * GROUP +: 10]),
                     .delta_above   (delta[i + 1]),
-                    .delta         (delta[i])
+                    .delta         (delta[i]),
+                    .delta_next    (delta_next[i])
                 );
             end
         end
@@ -141,6 +150,7 @@ module ribm (
     generate
         for (j = 0; j < 16; j = j + 1) begin : lambda_out
             assign lambda[10 * j +: 10] = delta[15 + j];
+            assign lambda_next[10 * j +: 10] = delta_next[15 + j];
         end
 
         for (j = 0; j < 15; j = j + 1) begin : omega_out

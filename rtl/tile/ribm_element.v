@@ -11,13 +11,13 @@ module ribm_element #(
     input  wire [9:0]             gamma,
     input  wire [9:0]             delta_zero,
     input  wire [9:0]             delta_above,
-    output wire [10*COPIES-1:0]   delta
+    output wire [10*COPIES-1:0]   delta,
+    output wire [9:0]             delta_next
 );
 
     reg  [9:0] theta;
     wire [9:0] gamma_term;
     wire [9:0] theta_term;
-    wire [9:0] delta_next;
 
     // gamma * delta_(i+1) + delta_0 * theta_i
     gf_mul gamma_product (

@@ -1,5 +1,5 @@
 // Codeword buffer of one lane: a ring of 192 beats in the SRAM, three beats to a word.
-// Every aligned beat is written, and each beat reaches the corrector exactly 103 cycles after it left
+// Every aligned beat is written, and each beat reaches the corrector exactly 106 cycles after it left
 // the aligner. A cycle counter modulo 3 gives phase 0 to the read and phase 1 to the write. The word
 // read in phase 0 is on the read data in phase 1, where its position 0 goes straight to the corrector,
 // and positions 1 and 2 follow from the held beat in phases 2 and 0.
@@ -17,8 +17,8 @@ module codeword_buffer (
     output         direct_select
 );
 
-    // The read of a word is 98 cycles after its write, which is 33 writes later in the ring.
-    localparam [5:0] READ_BEHIND = 6'd31;
+    // The read of a word is 101 cycles after its write, which is 34 writes later in the ring.
+    localparam [5:0] READ_BEHIND = 6'd30;
 
     reg [2:0]  phase_q;
     reg [5:0]  write_word_q;

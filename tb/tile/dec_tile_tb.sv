@@ -5,8 +5,8 @@ module dec_tile_tb;
 
   localparam int BEATS = 68;
   localparam int MAX_WORDS = 1024;
-  localparam longint FIRST_OUT = 36;
-  localparam longint STATUS_OUT = 104;
+  localparam longint FIRST_OUT = 39;
+  localparam longint STATUS_OUT = FIRST_OUT + longint'(BEATS);
   localparam int RESET_MIN = 8;
   localparam int GATE_MARGIN = 4;
   localparam int REPORT_LIMIT = 12;
@@ -16,6 +16,8 @@ module dec_tile_tb;
   logic [79:0] out_beats [0:MAX_WORDS*BEATS-1];
   logic [79:0] status_words [0:MAX_WORDS-1];
   int words = 0;
+  int flagged_words [$];
+  int correctable_words [$];
 
   // ports
   logic clk = 1'b0;
@@ -99,6 +101,8 @@ module dec_tile_tb;
   int checked_beats = 0;
   int early_seen = 0;
   int late_seen = 0;
+  int flagged_seen = 0;
+  int latency_measured = 0;
   int latency_min = 1 << 30;
   int latency_max = -1;
   int failed_words [$];
@@ -123,6 +127,9 @@ module dec_tile_tb;
   typedef struct {
     int index;
     longint last_beat;
+    longint first_out;
+    int error_symbols;
+    int first_error_beat;
   } pending_t;
 
   pending_t pending [$];
@@ -167,7 +174,8 @@ module dec_tile_tb;
 
     if (accept_beats == BEATS) begin
       if (accept_ordered)
-        pending.push_back('{index: accept_index, last_beat: cycle});
+        pending.push_back('{index: accept_index, last_beat: cycle, first_out: -1, error_symbols: 0,
+                            first_error_beat: -1});
       else
         report("bench drove a complete codeword out of order");
       accept_beats = 0;
@@ -183,6 +191,7 @@ module dec_tile_tb;
     logic [79:0] status_expected;
     logic [5:0] status_now;
     int latency;
+    int owed;
 
     if (!checking)
       return;
@@ -208,19 +217,39 @@ module dec_tile_tb;
         report($sformatf("codeword %0d beat %0d: out_error %h, expected %h", index, k, out_error, expected));
         mark_failed(index);
       end
+      for (int m = 0; m < 8; m++)
+        if (out_error[10*m +: 10] !== 10'd0)
+          pending[active].error_symbols++;
+      if (out_error !== '0 && pending[active].first_error_beat < 0)
+        pending[active].first_error_beat = k;
       checked_beats++;
     end else if (out_valid !== 1'b0 || out_first !== 1'b0 || out_error !== '0) begin
       report($sformatf("output while no codeword is due: valid %b first %b error %h", out_valid, out_first,
                        out_error));
     end
 
-    // latency as seen at out_first
-    if (out_valid === 1'b1 && out_first === 1'b1 && pending.size() > 0) begin
-      latency = int'(cycle - pending[pending.size() - 1].last_beat);
-      if (latency < latency_min)
-        latency_min = latency;
-      if (latency > latency_max)
-        latency_max = latency;
+    // latency of every codeword, from its last beat in to the out_first that belongs to it
+    if (out_valid === 1'b1 && out_first === 1'b1) begin
+      owed = -1;
+      foreach (pending[i])
+        if (owed < 0 && pending[i].first_out < 0)
+          owed = i;
+      if (owed < 0) begin
+        report("out_first while no codeword waits for its first error beat");
+      end else begin
+        pending[owed].first_out = cycle;
+        latency = int'(cycle - pending[owed].last_beat);
+        latency_measured++;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency != int'(FIRST_OUT)) begin
+          report($sformatf("codeword %0d: latency %0d cycles, expected %0d", pending[owed].index, latency,
+                           FIRST_OUT));
+          mark_failed(pending[owed].index);
+        end
+      end
     end
 
     // status
@@ -238,6 +267,36 @@ module dec_tile_tb;
                          status_expected[10], status_expected[9:0]));
         mark_failed(index);
       end
+      if (pending[0].first_out < 0) begin
+        report($sformatf("codeword %0d: no out_first, so no latency measured", index));
+        mark_failed(index);
+      end
+
+      // A flagged codeword leaves as received, so none of its error beats may be nonzero.
+      if (status_uncorrectable === 1'b1 || status_expected[11]) begin
+        flagged_seen++;
+        if (pending[0].first_error_beat >= 0) begin
+          report($sformatf("codeword %0d flagged uncorrectable (tile %b, model %b) but error beat %0d is nonzero",
+                           index, status_uncorrectable, status_expected[11], pending[0].first_error_beat));
+          mark_failed(index);
+        end
+      end
+
+      // status meaning: symbols corrected, 0 when flagged
+      if (status_uncorrectable === 1'b1 && status_count !== 4'd0) begin
+        report($sformatf("codeword %0d: flagged with status_count %0d", index, status_count));
+        mark_failed(index);
+      end
+      if (status_early === 1'b1 && status_uncorrectable !== 1'b1) begin
+        report($sformatf("codeword %0d: status_early without status_uncorrectable", index));
+        mark_failed(index);
+      end
+      if (status_uncorrectable === 1'b0 && int'(status_count) != pending[0].error_symbols) begin
+        report($sformatf("codeword %0d: status_count %0d, but %0d symbols corrected", index, status_count,
+                         pending[0].error_symbols));
+        mark_failed(index);
+      end
+
       early_seen += status_expected[10];
       late_seen += int'(status_expected[11] && !status_expected[10]);
       status_known = 1'b1;
@@ -474,6 +533,23 @@ module dec_tile_tb;
     end
   endtask
 
+  // Flagged and correctable codewords back to back in random order, so that a flag that reached the
+  // neighbouring codeword would show in its error beats.
+  task automatic run_alternate();
+    if (flagged_words.size() == 0 || correctable_words.size() == 0) begin
+      report("the vectors lack flagged or correctable codewords");
+      return;
+    end
+    for (int n = 0; n < 240; n++) begin
+      if (random_range(0, 1) == 1)
+        send_codeword(flagged_words[random_range(0, flagged_words.size() - 1)]);
+      else
+        send_codeword(correctable_words[random_range(0, correctable_words.size() - 1)]);
+      if (random_range(0, 7) == 0)
+        idle(random_range(1, 40));
+    end
+  endtask
+
   task automatic run_test_mode();
     idle(GATE_MARGIN);
     test_mode = 1'b1;
@@ -495,6 +571,17 @@ module dec_tile_tb;
     $readmemh("tests/cases/tile_status.hex", status_words);
     while (words < MAX_WORDS && status_words[words][79:12] == '0)
       words++;
+    for (int i = 0; i < words; i++) begin
+      if (status_words[i][9:4] != '0) begin
+        $display("BENCH FAIL tile_status.hex line %0d: count %0d does not fit status_count", i,
+                 status_words[i][9:0]);
+        $finish;
+      end
+      if (status_words[i][11])
+        flagged_words.push_back(i);
+      else
+        correctable_words.push_back(i);
+    end
     if (words == 0 || $isunknown(rx_beats[words*BEATS - 1]) || $isunknown(out_beats[words*BEATS - 1]))
       begin
         $display("BENCH FAIL vectors in tests/cases could not be read");
@@ -538,14 +625,17 @@ module dec_tile_tb;
       "reset": run_reset();
       "clock": run_clock();
       "test_mode": run_test_mode();
+      "alternate": run_alternate();
       default: report($sformatf("unknown test %s", test));
     endcase
     drain();
 
     $display("test %s seed %0d: %0d codewords and %0d error beats checked (%0d early, %0d late flagged)", test,
              seed, checked, checked_beats, early_seen, late_seen);
+    $display("flagged codewords checked for all-zero error beats: %0d", flagged_seen);
     if (latency_max >= 0)
-      $display("latency from the last beat in to error beat 0: %0d to %0d cycles", latency_min, latency_max);
+      $display("latency from the last beat in to error beat 0 on %0d codewords: %0d to %0d cycles%s", latency_measured,
+               latency_min, latency_max, latency_min == latency_max ? ", constant" : "");
     if (failed_words.size() > 0)
       $display("codewords with a mismatch: %0d, first %0d", failed_words.size(), failed_words[0]);
     $display("FIGURE cycles %0d", cycle);
