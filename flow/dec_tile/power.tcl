@@ -12,7 +12,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name tile -pins [concat M1 $PDN_STRAP_LAYERS]
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer $PDN_STRAP_LAYERS -width 0.12 -spacing 0.072 -pitch $PDN_STRAP_PITCH \
+add_pdn_stripe -grid tile -layer $PDN_STRAP_LAYERS -width $PDN_STRAP_WIDTH -spacing 0.072 -pitch $PDN_STRAP_PITCH \
     -offset [expr {$PDN_STRAP_PITCH / 4}]
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers [list M2 $PDN_STRAP_LAYERS]
