@@ -21,3 +21,9 @@ proc hook_routed_checks {report} {
     detailed_route -check_only -output_drc $report
     check_wiring
 }
+
+# Setup and hold repair on extracted wires after detailed routing, routed and extracted again
+proc hook_routed_repair {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
+}
