@@ -12,7 +12,7 @@ Ports of the cluster (rx_cluster)
 ---------------------------------
 
 Lane ``l`` of a bus of width ``W`` per lane occupies bits ``[W*l + W-1 : W*l]``. LANES is a parameter
-(8 to 12) and ``SCAN_CHAINS`` is ``4*LANES + 4``.
+(8 to 12) and ``SCAN_CHAINS`` is ``4*LANES + 8``.
 
 =====================  =====  ==============  =========  ==============================================
 port                   dir    width           clock      meaning

@@ -280,8 +280,8 @@ reserve (41 to 44) and the tile's ceiling of 86,000 synthesized cells.
 ===========================  ==========================================  ===============================
 points a cycle               109 (544 in 5 cycles)                       205 (1,024 in 5 cycles)
 cells                        28,557 in trial synthesis of the unit       about 35,000 by count: 13
-                             alone; the tile went from 42,259 to         cosets of 16 points a cycle,
-                             69,332                                      each a shift of Lambda to the
+                             alone, flat; in groups of eight (below)     cosets of 16 points a cycle,
+                             the tile went from 42,259 to 76,772         each a shift of Lambda to the
                                                                          coset (about 800 XOR) and four
                                                                          butterfly levels (about 1,900)
 logic depth of the stage     one constant multiplier, a 16-input XOR     shift plus four levels of
@@ -293,6 +293,12 @@ latency                      44 (search in cycles 34 to 40)              45 or m
 The transform evaluates Lambda at every element of GF(2^10), of which only the 544 code positions
 count, so it computes 1.9 times as many points; each point is cheaper, but not by enough, and its depth
 needs a second stage that the latency does not have. We built the parallel evaluation.
+
+Built flat, the evaluation shares XOR terms across all 109 positions and came to 28,557 cells, but its
+shared nets spanned the whole search and global routing overflowed over 54% of the tile on M2 to M5.
+The positions are therefore built in 14 groups of eight (the last of five), each a module that keeps its
+borders in synthesis, so that terms are shared only within a group and its wires stay local. That costs
+about 7,400 cells more and routes with no overflow.
 
 Chien search and Forney
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,35 +441,44 @@ The modes are func (scan_en and test_mode low) and shift (both high, both clocks
 Floorplan
 ---------
 
-The tile is hardened once and placed once per lane. Its width is set by the lane pitch at the top and
-its height by its cell area: 4,441 um2 of synthesized cells at 66% of the core give a core of 6,730 um2,
-so a 52.0 um wide tile is 134.46 um tall (491 rows of 0.27 um). Its inputs (in_*, clock_enable, rst_n,
-clk) are on its south edge and its outputs on its north edge, on M4 and M5, with the scan ports on its
-east edge. It routes on M2 to M5.
+The tile is hardened once and placed once per lane. Its height follows from its cell area at the
+required 66% starting utilization, and its width from the bands that the top needs beside the tile row.
+With the root search the tile has 8,754.6 um2 of synthesized cells, so its core is 13,264 um2. Each lane's
+front end, back end and port registers sit in three bands north and south of the tile row, and the last
+layout with 8 lanes placed them in bands of about 26 um with room to spare, so we keep bands of about
+25 um. The top is 2:1, so its height is half its width, and its width grows with the tile width by 8
+lane pitches. Solving for bands of 25 um gives a 67.5 um wide tile (1,230 sites of its core), which is
+then 201.96 um tall (740 rows of 0.27 um and its margins). Its inputs (in_*, clock_enable, rst_n, clk) are
+on its south edge and its outputs on its north edge, on M4 and M5, with the scan ports on its east edge.
+It routes on M2 to M5.
 
 The top is 2:1 with its long edges north and south. The lane pitch is the larger of the tile width plus
-one channel (52.0 + 10.0 um) and the SRAM width plus 8 um of pin escape (33.25 + 8 um), rounded up to
-the macro grid of 0.432 x 2.160 um: 62.208 um, which leaves channels of 10.208 um (at most 12 um is
-allowed). The width is the register block's strip at the west end (20.304 um), eight lane columns and
-the core margins, 532.656 um, and the height half of it, 266.220 um.
+one channel (67.5 + 10.0 um) and the SRAM width plus 8 um of pin escape (33.25 + 8 um), rounded up to
+the macro grid of 0.432 x 2.160 um: 77.760 um, which leaves channels of 10.260 um (at most 12 um is
+allowed). The width is the register block's strip at the west end (20.304 um), eight lane columns, one
+more channel east of the last tile and the core margins, 657.072 um, and the height half of it,
+328.590 um.
 
 =========================  ==================  ====================================================
 band (south to north)      height              contents
 =========================  ==================  ====================================================
-south band                 25.9 um             rx port registers, aligner, marker search, lock, the
+south band                 25.92 um            rx port registers, aligner, marker search, lock, the
                                                pass-through's second stage at the south edge
-tile row                   134.46 um           eight tiles, all R0, with a channel west of each
-gap                        27.5 um             lane back end: buffer control, corrector, deframer,
+tile row                   201.96 um           eight tiles, all R0, with a channel west of each
+gap                        24.84 um            lane back end: buffer control, corrector, deframer,
                                                counters; hold buffers at the SRAM pins
 SRAM row                   46.8 um             one fakeram7_64x256 per lane, R0, over the east part
                                                of its tile, pins on its west edge facing the logic
-north band                 27.2 um             flit port registers, the pass-through's first stage
+north band                 24.75 um            flit port registers, the pass-through's first stage
 =========================  ==================  ====================================================
 
 Data flows south to north in every lane column. Each lane's rx pins lie under its tile and its flit pins
 above it; pass_in[i] and pass_out[i] stand at exactly the same x, spread over the width and interleaved
-with the lane pins, on M5 and M7. The register port is on the west edge and the test ports on the east
-edge; clk and rst_n enter at the middle of the south edge. The 80-bit write data of each lane climbs its
+with the lane pins, on M5 and M7. The register port is on the west edge, and clk and rst_n enter at the
+middle of the south edge. The scan ports of the chains that start in a tile stand on the south edge in
+the channel east of that tile, because from the east edge the chain of lane 0 crossed about 600 um and
+missed the function mode's port budget by 59 ps. scan_en, test_mode and the other chains' ports are on
+the east edge. The 80-bit write data of each lane climbs its
 channel, the only lane bus that crosses the tile row. The tiles route on M1 to M5, so the top crosses
 them on M6 and M7, and the pass-through runs straight on M7. Every macro has a 1.08 um keep-out. The
 port registers and the pass-through stages sit in fences of rows along the north and south edges, and
@@ -505,9 +520,11 @@ pass-through's kit flip-flops, which the RTL instantiates. The kit's scan flops 
 output, so chains may invert. Each tile has four chains, stitched by location inside it and declared as
 ports in its RTL. The top's RTL wires each tile's chain k to the ports scan_in[4l+k], so each tile
 chain heads the top chain of that port, and the top's own core flops follow the tiles' chain ends in
-lane order, with three further chains where the western flops run ahead. The register block has a chain
-of its own on reg_clk, and the pass-through's kit flops are on no chain. That gives 36 chains at 8 lanes:
-35 of 957 or 958 flops and the register block's 117. Chains never mix clocks, never end on a
+lane order, with seven further chains where the western flops run ahead. The register block has a chain
+of its own on reg_clk, and the pass-through's kit flops are on no chain. With the root search each tile
+chain holds 710 or 711 flops, and 4 x LANES + 4 ports would have made chains of about 1,020 flops, so the
+top has 4 x LANES + 8 scan ports. That gives 40 chains at 8 lanes: 39 of 916 or 917 flops and the
+register block's 117. Chains never mix clocks, never end on a
 synchronizer's first stage, and hold at most 1,000 flops. scan_en gets a buffer tree of 24 loads a
 buffer at each level, built by location in the stitch stage; at the top the route stage's first repair
 may buffer its long nets, and from then on the tree keeps its cells, since both modes hold scan_en
@@ -541,8 +558,13 @@ Twelve lanes come to 12 x 42,259 + 73,501 = 580,600 synthesized cells, against t
 of about 320,000 placed cells. The lane count is set between 8 and 12 to come nearest that figure, which
 is 8: 8 x 42,259 + 49,930 at the top (with 16 macros) = 388,000 synthesized cells, about 21% over the estimate. The
 tile is near the plan's estimate of 43,000, so the overshoot comes from the estimate of 320,000 itself,
-not from a unit that grew. Each level stays within the machine's sign-off capacity of about 110,000
-synthesized cells: the tile at 42,259 and the top at 49,930. LANES is 8 from here on.
+not from a unit that grew. LANES is 8 from here on.
+
+The root search (section "Root search") took the tile to 76,772 synthesized cells (2,842 registers; the
+14 groups of the evaluation about 1,650 to 2,700 cells each) against its ceiling of 86,000, and the top
+to 51,112 with its wider scan ports. Eight lanes now come to 8 x 76,772 + 51,112 = 665,288 synthesized
+cells, twice the estimate, and 8 stays the lane count nearest to it. Each level stays within the
+machine's sign-off capacity of about 110,000 synthesized cells.
 
 RTL freeze
 ----------

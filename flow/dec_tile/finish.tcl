@@ -4,7 +4,7 @@ source flow/common/corners.tcl
 source flow/common/hooks.tcl
 source flow/dec_tile/settings.tcl
 set ::clock_tree_built 1
-open_stage routed
+open_stage eco
 define_hold_scenes
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER

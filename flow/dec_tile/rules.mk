@@ -1,11 +1,13 @@
-# Decoder tile back end: scan chains, clock tree, routing, finish, GDS, picture and the routed views
+# Decoder tile back end: scan chains, clock tree, routing, the ECO on the routed database, finish, GDS,
+# picture and the routed views
 
 TILE_HOOKS := tools/layout_hooks.tcl
 TILE_BACK := flow/common/corners.tcl flow/common/hooks.tcl flow/dec_tile/settings.tcl $(TILE_HOOKS)
 $(eval $(call layout_stage,dec_tile,stitch,stitched,$(TILE)/placed.odb,flow/common/stitch.tcl flow/dec_tile/settings.tcl))
 $(eval $(call layout_stage,dec_tile,cts,cts,$(TILE)/stitched.odb,$(TILE_BACK)))
 $(eval $(call layout_stage,dec_tile,route,routed,$(TILE)/cts.odb,$(TILE_BACK)))
-$(eval $(call layout_stage,dec_tile,finish,final,$(TILE)/routed.odb,$(TILE_BACK)))
+$(eval $(call layout_stage,dec_tile,eco,eco,$(TILE)/routed.odb,$(TILE_BACK)))
+$(eval $(call layout_stage,dec_tile,finish,final,$(TILE)/eco.odb,$(TILE_BACK)))
 $(TILE)/scan_chains.txt: $(TILE)/stitched.odb
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
 

@@ -1,7 +1,8 @@
 # Receive cluster top hand-off: routed checks, extraction and timing at both corners, final views
 source flow/rx_cluster/corners.tcl
+source flow/common/hooks.tcl
 set ::clock_tree_built 1
-open_stage routed
+open_stage eco
 
 set block [ord::get_db_block]
 
@@ -10,7 +11,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
-set report $out/final_checks.rpt
+set report $out/routed_checks.rpt
 set file [open $report w]
 puts $file "wiring faults [check_wiring]"
 puts $file "router violations [detailed_route -check_only -output_drc $out/final_drc.rpt]"
@@ -25,7 +26,7 @@ write_verilog -include_pwr_gnd $out/final_power.v
 # The platform gives M8 and M9 no resistance, and the grid's straps there would read as ideal.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_hook extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 foreach corner {slow fast} {

@@ -113,6 +113,29 @@ foreach {layer names} [list M4 $register_inputs M6 $register_outputs] {
     place_edge_pins left $layer [concat $padding $names $padding]
 }
 
-# Test ports on the east edge
-place_edge_pins right M4 [concat scan_en test_mode [whole_bus scan_in]]
-place_edge_pins right M6 [whole_bus scan_out]
+# Scan ports of the tiles' chains on the south edge, in the channel east of their tile
+# A chain that starts in lane 0's tile would otherwise cross the die from the east edge, about 600 um,
+# which no repeater chain covers within the function mode's port budget.
+set tile_chains [llength [lsearch -all -regexp [lmap mterm [[[lindex $tiles 0] getMaster] getMTerms] {$mterm getName}] {^scan_in\[}]]
+foreach tile $tiles {
+    set l [lane_of $tile]
+    set east [expr {[[$tile getBBox] xMax] / double($dbu)}]
+    set names {}
+    for {set k 0} {$k < $tile_chains} {incr k} {
+        set chain [expr {$tile_chains * $l + $k}]
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set spacing [expr {$channel / [llength $names]}]
+    set k 0
+    foreach name $names {
+        set layer [expr {$k % 2 ? "M7" : "M5"}]
+        place_on_track $name $layer south [expr {$east + ($k + 0.5) * $spacing}] $east [expr {$east + $channel}]
+        incr k
+    }
+}
+
+# Other test ports on the east edge
+set first_free [expr {$tile_chains * $lanes}]
+set last_chain [expr {[llength [ports_of scan_in]] - 1}]
+place_edge_pins right M4 [concat scan_en test_mode [bus_bits scan_in $last_chain $first_free]]
+place_edge_pins right M6 [bus_bits scan_out $last_chain $first_free]

@@ -1,6 +1,7 @@
 # Receive cluster top routing: global route, repair on its wires, detailed route, repair on the
 # extracted wires and fillers
 source flow/rx_cluster/corners.tcl
+source flow/common/hooks.tcl
 source flow/rx_cluster/settings.tcl
 set ::clock_tree_built 1
 open_stage cts
@@ -96,9 +97,8 @@ detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $MIN_ROUTING
 # taken out of its view in this session. The SDC keeps them, and so do the final reports.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin $ROUTED_SETUP_MARGIN -hold_margin $HOLD_MARGIN \
-    -hold_args -hold_missed_only -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+layout_hook extraction_rules $platform/rcx_patterns.rules
+layout_hook routed_repair $ROUTED_SETUP_MARGIN $HOLD_MARGIN $platform/rcx_patterns.rules
 
 # Fillers, which route nothing, and the router's check of the whole die
 filler_placement $FILLER_CELLS

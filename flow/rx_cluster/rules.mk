@@ -1,11 +1,12 @@
 # Receive cluster top from its placement to the routed layout, included by the Makefile after the
 # placement stages
 
-# Scan chains, clock tree, routing and the final views
+# Scan chains, clock tree, routing, the ECO on the routed database and the final views
 $(eval $(call layout_stage,rx_cluster,stitch,stitched,$(TOP)/placed.odb,flow/common/stitch.tcl flow/rx_cluster/settings.tcl $(TILE)/scan_chains.txt))
 $(eval $(call layout_stage,rx_cluster,cts,cts,$(TOP)/stitched.odb,flow/rx_cluster/corners.tcl flow/rx_cluster/settings.tcl $(rx_cluster_MACRO_LIBS) $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$(rx_cluster_MACRO_LIBS)))))
-$(eval $(call layout_stage,rx_cluster,route,routed,$(TOP)/cts.odb,flow/rx_cluster/corners.tcl flow/rx_cluster/settings.tcl))
-$(eval $(call layout_stage,rx_cluster,finish,final,$(TOP)/routed.odb,flow/rx_cluster/corners.tcl))
+$(eval $(call layout_stage,rx_cluster,route,routed,$(TOP)/cts.odb,flow/rx_cluster/corners.tcl flow/rx_cluster/settings.tcl flow/common/hooks.tcl tools/layout_hooks.tcl))
+$(eval $(call layout_stage,rx_cluster,eco,eco,$(TOP)/routed.odb,flow/rx_cluster/corners.tcl flow/rx_cluster/settings.tcl flow/common/hooks.tcl tools/layout_hooks.tcl))
+$(eval $(call layout_stage,rx_cluster,finish,final,$(TOP)/eco.odb,flow/rx_cluster/corners.tcl flow/common/hooks.tcl tools/layout_hooks.tcl))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # Netlist with the scan chains stitched, for the equivalence steps

@@ -29,12 +29,12 @@ module rx_cluster #(
     input  wire                 scan_en,
     input  wire                 test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [4*LANES+3:0]   scan_in,
+    input  wire [4*LANES+7:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [4*LANES+3:0]   scan_out
+    output wire [4*LANES+7:0]   scan_out
 );
 
-    localparam SCAN_CHAINS = 4 * LANES + 4;
+    localparam SCAN_CHAINS = 4 * LANES + 8;
 
     genvar l;
 

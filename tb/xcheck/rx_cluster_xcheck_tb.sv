@@ -5,7 +5,7 @@ module rx_cluster_xcheck_tb;
 
   import sim_sizes::LANES;
 
-  localparam int CHAINS = 4 * LANES + 4;
+  localparam int CHAINS = 4 * LANES + 8;
   localparam realtime PERIOD = 0.711ns;
   localparam realtime REG_PERIOD = 5ns;
   localparam realtime REG_CLOCK_DELAY = 0.3ns;

@@ -1,0 +1,79 @@
+# Receive cluster top ECO on the routed database: setup and hold at both corners on extracted wires,
+# repaired in place where they miss, with a report of what changed or that nothing needed a change
+source flow/rx_cluster/corners.tcl
+source flow/common/hooks.tcl
+source flow/rx_cluster/settings.tcl
+set ::clock_tree_built 1
+open_stage routed
+
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# The platform gives M8 and M9 no resistance, and the grid's straps there would read as ideal.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+proc extracted_slacks {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    read_constraints
+    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Timing as routed
+set rules $platform/rcx_patterns.rules
+layout_hook extraction_rules $rules
+lassign [extracted_slacks $rules $out/eco.spef] setup_before hold_before
+set before [cell_masters]
+set report [open $out/eco.rpt w]
+puts $report [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Repair only where a check misses its margin
+# Hold is repaired up to a margin, since sign-off's extraction read the last top's hold 3.4 ps below
+# the flow's own.
+set ECO_SETUP_MARGIN 0
+set ECO_HOLD_MARGIN 8
+if {$setup_before < $ECO_SETUP_MARGIN || $hold_before < $ECO_HOLD_MARGIN} {
+    if {[llength [info commands hook_routed_repair]] == 0} {
+        error "eco: timing misses and the hook file has no routed repair"
+    }
+    remove_fillers
+    layout_hook routed_repair $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $rules
+    filler_placement $FILLER_CELLS
+    global_connect
+    check_placement -verbose
+    lassign [extracted_slacks $rules $out/eco.spef] setup_after hold_after
+    set after [cell_masters]
+    set added 0
+    set resized 0
+    set removed 0
+    dict for {name master} $after {
+        if {![dict exists $before $name]} {
+            if {![regexp {^(FILL|DECAP)} $master]} {
+                incr added
+            }
+        } elseif {[dict get $before $name] ne $master} {
+            incr resized
+        }
+    }
+    dict for {name master} $before {
+        if {![dict exists $after $name] && ![regexp {^(FILL|DECAP)} $master]} {
+            incr removed
+        }
+    }
+    puts $report [format "after ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+    puts $report "changed: $added cells added, $resized resized, $removed removed"
+} else {
+    puts $report "nothing needed a change"
+}
+close $report
+
+save_stage eco
