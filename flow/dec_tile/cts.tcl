@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Clock gate copies
 # The tile's one gate drives every register, so at the root of the tree it would see the clock about
 # 200 ps before them, and its enable, which comes from rst_n and clock_enable, would miss. We split it
-# into copies that each drive a patch of about 24 registers; the tree then reaches every copy shortly
+# into copies that each drive a compact patch of registers; the tree then reaches every copy shortly
 # before its registers.
 # The gates with the DC suffix need about 40 ps more setup on their enable, which has none to spare
 set_dont_use {ICG*DC_*}
@@ -22,20 +22,26 @@ set gate [$block findInst tile_gate.gate]
 set gated_net [[$gate findITerm GCLK] getNet]
 set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set size 24
-set bands [expr {int(round(sqrt([llength $sinks] / double($size) * 2.5)))}]
-set per_band [expr {int(ceil([llength $sinks] / double($bands)))}]
-set located [lmap iterm $sinks {concat $iterm [[$iterm getInst] getLocation]}]
-set patches {}
-set by_height [lsort -integer -index 2 $located]
-for {set band 0} {$band < $bands} {incr band} {
-    set members [lsort -integer -index 1 [lrange $by_height [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
-    set count [expr {int(round([llength $members] / double($size)))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set first [expr {$index * [llength $members] / $count}]
-        set last [expr {($index + 1) * [llength $members] / $count - 1}]
-        lappend patches [lmap member [lrange $members $first $last] {lindex $member 0}]
+
+# Patches by halving the longer side of each group's box until it holds at most 24 registers within
+# 15 um, so that each stays compact where registers are sparse, as over the root search's XOR trees:
+# 24 of its registers over 30 x 37 um gave a clock pin slew of 64 ps at the typical corner.
+proc patches_of {located size span} {
+    set xs [lmap member $located {lindex $member 1}]
+    set ys [lmap member $located {lindex $member 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $located] < 2 || ([llength $located] <= $size && max($width, $height) <= $span)} {
+        return [list [lmap member $located {lindex $member 0}]]
     }
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $located]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [patches_of [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [patches_of [lrange $sorted $half end] $size $span]]
 }
+set dbu [[ord::get_db_block] getDefUnits]
+set located [lmap iterm $sinks {concat $iterm [[$iterm getInst] getLocation]}]
+set patches [patches_of $located $size [expr {15 * $dbu}]]
 set copies 0
 foreach members $patches {
     if {$copies == 0} {

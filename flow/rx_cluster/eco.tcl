@@ -37,10 +37,11 @@ set report [open $out/eco.rpt w]
 puts $report [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # Repair only where a check misses its margin
-# Hold is repaired up to a margin, since sign-off's extraction read the last top's hold 3.4 ps below
-# the flow's own.
+# Hold is repaired up to a margin. Sign-off's extraction reads the top's hold about 3 ps below the
+# flow's own, and our flat timing of both levels, whose port budgets count from a mean clock arrival
+# that takes in the tiles' own registers, read the pass-through's inputs 13.8 ps below it.
 set ECO_SETUP_MARGIN 0
-set ECO_HOLD_MARGIN 8
+set ECO_HOLD_MARGIN 14
 if {$setup_before < $ECO_SETUP_MARGIN || $hold_before < $ECO_HOLD_MARGIN} {
     if {[llength [info commands hook_routed_repair]] == 0} {
         error "eco: timing misses and the hook file has no routed repair"
