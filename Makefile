@@ -4,13 +4,14 @@
 
 LANES ?= 8
 BUILD := build
+export BUILD
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include tools/equiv.mk
 include checks/rules.mk
 
-.PHONY: all synth tile top early-tile clean-tile clean-top FORCE
+.PHONY: all synth tile top clean-tile clean-top FORCE
 all: tile top
 FORCE:
 
@@ -122,67 +123,219 @@ doc-pictures: $(TILE)/placed.png $(TOP)/placed.png
 	convert $(TILE)/placed.png -filter Box -resize 300x -colors 64 doc/pictures/dec_tile_placed.png
 
 # Checks of the placed levels
-.PHONY: doc-pictures early-top floorplan-check floorplan-selftest model-test bench-check early-check layout-check layout-check-tile layout-check-top ci
-early-top: $(TOP)/placed.def
-	signoff run signoff/rx_cluster.toml --early $(TOP)/placed.def
-
-floorplan-check: $(TILE)/floorplan.def $(TILE)/placed.def $(TOP)/floorplan.def $(TOP)/placed.def $(TILE)/routed/dec_tile.lef
+.PHONY: doc-pictures floorplan-check floorplan-selftest model-test
+floorplan-check: $(TILE)/floorplan.def $(TILE)/placed.def $(TILE)/scan_chains.txt $(TILE)/routed/dec_tile.lef \
+		$(TOP)/floorplan.def $(TOP)/placed.def $(TOP)/stitched.odb
 	python3 checks/floorplan_targets.py --level dec_tile --def $(TILE)/floorplan.def --placed $(TILE)/placed.def \
-	  --settings flow/dec_tile/settings.tcl --targets checks/targets/dec_tile.toml --pending signoff/pending
+	  --chains $(TILE)/scan_chains.txt --settings flow/dec_tile/settings.tcl --targets checks/targets/dec_tile.toml \
+	  --pending signoff/pending
 	python3 checks/floorplan_targets.py --level rx_cluster --def $(TOP)/floorplan.def --placed $(TOP)/placed.def \
-	  --settings flow/rx_cluster/settings.tcl --targets checks/targets/rx_cluster.toml --pending signoff/pending
+	  --chains $(TOP)/scan_chains.txt --lef $(TILE)/routed/dec_tile.lef --settings flow/rx_cluster/settings.tcl \
+	  --targets checks/targets/rx_cluster.toml --pending signoff/pending
 
 floorplan-selftest: $(TILE)/floorplan.def $(TOP)/floorplan.def
-	bash checks/selftest_floorplan.sh dec_tile
-	bash checks/selftest_floorplan.sh rx_cluster
+	bash checks/selftest_floorplan.sh dec_tile $(TILE)/floorplan.def
+	bash checks/selftest_floorplan.sh rx_cluster $(TOP)/floorplan.def
 
 model-test:
 	python3 tests/model_selftest.py
 
 include checks/sims.mk
 
-# Continuous integration: the model, both levels at full size through detailed routing and GDS, the
-# proof of each routed netlist against its RTL, our own floorplan, scan and four-state checks, then
-# sign-off's function checks and its layout and timing checks of the routed levels side by side
-CI_LAYOUT = $(TILE)/final.gds $(TILE)/routed/dec_tile.lef $(TOP)/final.gds
-ci: model-test
-	$(MAKE) $(CI_LAYOUT)
-	$(MAKE) equiv equiv-selftest
-	$(MAKE) floorplan-check floorplan-selftest scan-shift xcheck sims-selftest
-	$(MAKE) -j 4 bench-check layout-check-tile layout-check-top-routing layout-check-top-timing
+# Sign-off runs
+# The configurations name their inputs under build/, so a run with another BUILD would judge the files
+# in build/ and not the ones just made. Each run stops at once in that case.
+define signoff_guard
+	@test "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" || \
+	  { echo "signoff/$(1).toml names its inputs under build/, which is not BUILD=$(BUILD)"; exit 1; }
+endef
 
-# Sign-off's function checks, each level in a folder of its own
-CHECKS ?= lock,design,bench,mutants
-bench-check:
-	signoff run signoff/dec_tile.toml -j 12 --only $(CHECKS) --out $(BUILD)/signoff-ci/dec_tile
-	signoff run signoff/rx_cluster.toml -j 12 --only $(CHECKS) --out $(BUILD)/signoff-ci/rx_cluster
+# Function checks, each level in a folder of its own. They read only the sources, but the top's
+# configuration includes the supply bumps that its power grid stage writes.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_JOBS ?= 8
+.PHONY: function-check function-check-dec_tile function-check-rx_cluster
+function-check: function-check-dec_tile function-check-rx_cluster
+function-check-dec_tile:
+	$(call signoff_guard,dec_tile)
+	signoff run signoff/dec_tile.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/dec_tile
+function-check-rx_cluster: $(TOP)/power_sources.toml
+	$(call signoff_guard,rx_cluster)
+	signoff run signoff/rx_cluster.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster
 
-# Sign-off's checks of the routed levels that need no simulation or deck: unconstrained endpoints,
-# constraints that match nothing, macros, supplies, routing and slack, each level in a folder of its own
-LAYOUT_CHECKS ?= macros,grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
-layout-check: layout-check-tile layout-check-top
-layout-check-tile:
-	signoff run signoff/dec_tile.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/dec_tile.layout
-layout-check-top:
-	signoff run signoff/rx_cluster.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.layout
-
-# The top's routing and its timing checks each take most of an hour and share nothing, so CI runs them
-# side by side as two sign-off runs, each in a folder of its own
-TOP_ROUTING_CHECKS ?= macros,grid,routing
-TOP_TIMING_CHECKS ?= corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
-.PHONY: layout-check-top-routing layout-check-top-timing
-layout-check-top-routing:
-	signoff run signoff/rx_cluster.toml --only $(TOP_ROUTING_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.routing
-layout-check-top-timing:
-	signoff run signoff/rx_cluster.toml --only $(TOP_TIMING_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.timing
-
-early-check: $(TILE)/placed.def $(TOP)/placed.def
+# Constraints and taps of each placed level, ahead of routing
+.PHONY: early-check early-check-dec_tile early-check-rx_cluster
+early-check: early-check-dec_tile early-check-rx_cluster
+early-check-dec_tile: $(TILE)/placed.def
+	$(call signoff_guard,dec_tile)
 	signoff run signoff/dec_tile.toml --early $(TILE)/placed.def --out $(BUILD)/signoff-ci/dec_tile.early
+early-check-rx_cluster: $(TOP)/placed.def
+	$(call signoff_guard,rx_cluster)
 	signoff run signoff/rx_cluster.toml --early $(TOP)/placed.def --out $(BUILD)/signoff-ci/rx_cluster.early
 
-# Constraints and taps of the placed tile, ahead of routing
-early-tile: $(TILE)/placed.def
-	signoff run signoff/dec_tile.toml --early $(TILE)/placed.def
+# Sign-off's checks of a routed level that need no simulation or deck, for use between layouts
+LAYOUT_CHECKS ?= macros,grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+.PHONY: layout-check layout-check-tile layout-check-top
+layout-check: layout-check-tile layout-check-top
+layout-check-tile:
+	$(call signoff_guard,dec_tile)
+	signoff run signoff/dec_tile.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/dec_tile.layout
+layout-check-top:
+	$(call signoff_guard,rx_cluster)
+	signoff run signoff/rx_cluster.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff-ci/rx_cluster.layout
+
+# The flow's own report of each routed level, read against the pending list. The level's report stage
+# runs once for each mode, and the second session writes the report of both. The reader's self-test
+# breaks copies of the top's report.
+FLOW_REPORT_MODES = func shift
+FLOW_REPORT_CORNERS = SS FF
+FLOW_REPORT_SCRIPTS = flow/common/report.tcl flow/common/stage.tcl flow/common/corners.tcl flow/common/hooks.tcl \
+	tools/layout_hooks.tcl
+define flow_report_stage
+$(BUILD)/$(1)/report.stamp: FORCE | $(BUILD)/$(1)/final.odb
+	$$(call stamp,$$@,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_REPORT_SCRIPTS) \
+		$(wildcard flow/$(1)/corners.tcl) flow/$(1)/settings.tcl flow/$(1)/report.tcl \
+		$(foreach mode,$(FLOW_REPORT_MODES),flow/$(1)/report_$(mode).tcl constraints/$(1)/$(mode).sdc) \
+		$$($(1)_MACRO_LIBS) $$(subst _slow.lib,_fast.lib,$$(filter %_slow.lib,$$($(1)_MACRO_LIBS))),$$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/final_checks.rpt: $(BUILD)/$(1)/report.stamp $(BUILD)/$(1)/final.odb
+	@rm -f $$@
+	$(foreach mode,$(FLOW_REPORT_MODES),$$(call layout,$(1),report_$(mode))
+	)@test -s $$@ || { echo "FAIL $(1): the report stage wrote no $$@"; exit 1; }
+endef
+$(eval $(call flow_report_stage,dec_tile))
+$(eval $(call flow_report_stage,rx_cluster))
+
+.PHONY: flow-report-check flow-report-selftest
+flow-report-check: $(TILE)/final_checks.rpt $(TOP)/final_checks.rpt
+	python3 checks/flow_report.py --report dec_tile=$(TILE)/final_checks.rpt --report rx_cluster=$(TOP)/final_checks.rpt \
+	  --modes "$(FLOW_REPORT_MODES)" --corners "$(FLOW_REPORT_CORNERS)" --pending signoff/pending
+
+flow-report-selftest: $(TOP)/final_checks.rpt
+	python3 checks/flow_report.py --selftest $(BUILD)/checks/flow_report --report rx_cluster=$(TOP)/final_checks.rpt \
+	  --modes "$(FLOW_REPORT_MODES)" --corners "$(FLOW_REPORT_CORNERS)"
+
+# Continuous integration, in three lanes: the function checks of the tile, those of the top, and the
+# flow at full size to GDS (tile-routed and top-routed) followed by the checks of what it builds. The
+# top's function checks start once its power grid stage has written the bumps, and take the longest, so
+# they come first. Every tool in a lane runs on 8 threads; -O keeps each target's output in one piece.
+CI_JOBS ?= 3
+CI_GOALS = function-check-rx_cluster function-check-dec_tile model-test tile-routed top-routed \
+	early-check-dec_tile early-check-rx_cluster flow-report-check flow-report-selftest \
+	floorplan-check floorplan-selftest ci-equiv ci-sims
+.PHONY: ci ci-equiv ci-sims
+ci:
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(CI_GOALS)
+
+# The equivalence checker works to a wall-clock budget, so its steps run one at a time, each on its
+# 8 threads, and never against each other
+ci-equiv: $(TILE)/stitched.v $(TILE)/final.v $(TOP)/stitched.v $(TOP)/final.v $(TILE)/synth.v $(TOP)/synth.v
+	@status=0; for check in equiv equiv-selftest; do \
+	  $(MAKE) --no-print-directory -k -j 1 $$check || status=1; done; exit $$status
+
+# The scan and four-state simulations and their self-test write to the same folders, so they run one
+# after the other
+ci-sims: $(TILE)/final.v $(TOP)/final.v $(TILE)/synth.v $(TOP)/synth.v
+	@status=0; for check in scan-shift xcheck sims-selftest; do \
+	  $(MAKE) --no-print-directory -k -j 1 $$check || status=1; done; exit $$status
+
+# Sign-off: both levels rebuilt to GDS, then one whole run of each level at a time, recorded, then our
+# own checks. A run passes here with SIGNOFF PASS, or with SIGNOFF OPEN, which it gives only when every
+# miss stands in signoff/pending; its output stays beside its reports.
+SIGNOFF_OWN_CHECKS = own-checks scan-shift xcheck equiv floorplan-check
+.PHONY: signoff signoff-layout signoff-dec_tile signoff-rx_cluster
+signoff:
+	$(MAKE) --no-print-directory signoff-layout
+	@passed=0; failed=0; missed=""; \
+	for step in signoff-dec_tile signoff-rx_cluster $(SIGNOFF_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "make signoff:$${missed:+ missed$$missed,} $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-layout: tile-routed top-routed
+
+# $(call whole_run,LEVEL)
+define whole_run
+	$(call signoff_guard,$(1))
+	@mkdir -p $(BUILD)/signoff
+	{ signoff run signoff/$(1).toml --record --out $(BUILD)/signoff/$(1); echo $$? > $(BUILD)/signoff/$(1).status; } 2>&1 \
+	  | tee $(BUILD)/signoff/$(1).log
+	@verdict="$$(tail -n 1 $(BUILD)/signoff/$(1).log)"; \
+	if [ "$$(cat $(BUILD)/signoff/$(1).status)" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PASS|OPEN) '; then \
+	  echo "signoff-$(1): the whole run ends with: $$verdict"; exit 1; fi
+endef
+signoff-dec_tile signoff-rx_cluster: signoff-%:
+	$(call whole_run,$*)
+
+# Hand-off views of both levels: GDS, LEF, netlist, and Liberty and SPEF of each corner, SDC of each
+# mode. The kit has one set of extraction rules, so each corner's SPEF is the flow's one extraction. The
+# tile's LEF and Liberty are the views that the top was built with. Each timing model and each mode's
+# constraints come from a timer session of their own, and the top's abstract loses the obstructions
+# that only repeat its pin shapes, as the tile's does.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_SCRIPTS = flow/rx_cluster/views.tcl flow/common/stage.tcl
+TOP_VIEW_LIBS = $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(TILE)/routed/dec_tile_$(1).lib
+
+# $(call view_session,LEVEL,CORNER,MODE,MACRO LIBS)
+define view_session
+	@mkdir -p $(VIEWS)/$(1)
+	LEVEL=$(1) OUT=$(BUILD)/$(1) VIEWS=$(VIEWS)/$(1) DATABASE=$(BUILD)/$(1)/final.odb \
+	PARASITICS=$(BUILD)/$(1)/final.spef CORNER=$(2) MODE=$(3) MACRO_LIBS="$(4)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	$(LAYOUT_TIMING) flow/rx_cluster/views.tcl > $(BUILD)/$(1)/handoff_$(2)$(if $(3),_$(3)).log 2>&1
+endef
+
+# $(call view_copy,VIEW,SOURCE)
+define view_copy
+$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+# $(call view_constraints,LEVEL,MODE,MACRO LIBS)
+define view_constraints
+$(VIEWS)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)/$(2).sdc \
+	$(VIEW_SCRIPTS) $(3)
+	$$(call view_session,$(1),SS,$(2),$(3))
+endef
+
+# $(call view_model,LEVEL,VIEW,CORNER,MACRO LIBS[,ABSTRACT])
+define view_model
+$(VIEWS)/$(1)/$(1)_$(2).lib $(5) &: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)/func.sdc \
+	$(VIEW_SCRIPTS) $(4)
+	$$(call view_session,$(1),$(3),,$(4))
+	$(if $(5),python3 flow/common/lef_pin_obstructions.py $(5) > $(BUILD)/$(1)/handoff_lef_pin_obstructions.log)
+endef
+
+$(eval $(call view_copy,$(VIEWS)/dec_tile/dec_tile.gds,$(TILE)/final.gds))
+$(eval $(call view_copy,$(VIEWS)/dec_tile/dec_tile.lef,$(TILE)/routed/dec_tile.lef))
+$(eval $(call view_copy,$(VIEWS)/dec_tile/dec_tile.v,$(TILE)/final.v))
+$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_copy,$(VIEWS)/dec_tile/dec_tile_$(corner).lib,$(TILE)/routed/dec_tile_$(corner).lib))\
+	$(eval $(call view_copy,$(VIEWS)/dec_tile/dec_tile_$(corner).spef,$(TILE)/final.spef)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,dec_tile,$(mode),)))
+
+$(eval $(call view_copy,$(VIEWS)/rx_cluster/rx_cluster.gds,$(TOP)/final.gds))
+$(eval $(call view_copy,$(VIEWS)/rx_cluster/rx_cluster.v,$(TOP)/final.v))
+$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_copy,$(VIEWS)/rx_cluster/rx_cluster_$(corner).spef,$(TOP)/final.spef)))
+$(eval $(call view_model,rx_cluster,slow,SS,$(call TOP_VIEW_LIBS,slow),$(VIEWS)/rx_cluster/rx_cluster.lef))
+$(eval $(call view_model,rx_cluster,typical,TT,$(call TOP_VIEW_LIBS,typical)))
+$(eval $(call view_model,rx_cluster,fast,FF,$(call TOP_VIEW_LIBS,fast)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,rx_cluster,$(mode),$(call TOP_VIEW_LIBS,slow))))
+
+# view_files LEVEL: every view of the level
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+.PHONY: views
+views: $(call view_files,dec_tile) $(call view_files,rx_cluster)
+	@for view in $^; do test -s $$view || { echo "FAIL views: $$view is missing or empty"; exit 1; }; done
+	@if grep -nE '^[[:space:]]*source[[:space:]]' $(filter %.sdc,$^); then \
+	  echo "FAIL views: the lines above source a file"; exit 1; fi
+	@echo "PASS views: $(words $^) files in $(VIEWS), and no SDC sources a file"
 
 clean-tile:
 	rm -rf $(TILE)/*

@@ -70,8 +70,8 @@ foreach file [list $top_netlist $tile_netlist $top_parasitics $tile_parasitics] 
         lappend missing $file
     }
 }
-if {![file exists $constraints/$mode.sdc]} {
-    lappend missing $constraints/$mode.sdc
+if {![file exists [format $constraints $mode]]} {
+    lappend missing [format $constraints $mode]
 }
 if {[llength $missing]} {
     result inputs 0 - "missing [join $missing {, }]"
@@ -132,11 +132,11 @@ foreach instance $tiles {
 }
 result tiles 1 "[llength $tiles] instances of $tile"
 
-# Constraints on the built clock tree, so that the port budgets count from the mean clock arrival
-# as in sign-off. Each mode has a session of its own, since a port's input delay with a reference pin
-# can't be set again in a second mode.
-set ::clock_tree_built 1
-read_sdc $constraints/$mode.sdc
+# The top's hand-off constraints of the mode, as its own timer wrote them from the routed top. Their port
+# budgets count from a named register of the top, the one whose clock arrival is nearest the top's
+# mean; read as source constraints in the flat design they would count from a mean that takes in the
+# tiles' own registers, some 14 to 18 ps earlier. Each mode has a session of its own.
+read_sdc [format $constraints $mode]
 set_propagated_clock [all_clocks]
 
 # Setup at SS and hold at FF

@@ -34,12 +34,13 @@ ir-sum-check:
 	  --report rx_cluster=$(BUILD)/signoff/rx_cluster/report.json \
 	  --targets checks/targets/own.toml --pending $(OWN_PENDING)
 
-# One session per mode; the tool's log stays beside the other checks' files
-flat-timing-check:
+# One session per mode, with the top's hand-off constraints of that mode; the tool's log stays beside
+# the other checks' files
+flat-timing-check: $(BUILD)/views/rx_cluster/rx_cluster_func.sdc $(BUILD)/views/rx_cluster/rx_cluster_shift.sdc
 	@mkdir -p $(BUILD)/checks; status=0; for mode in func shift; do \
 	  TOP=rx_cluster TILE=dec_tile TOP_NETLIST=$(OWN_TOP)/final.v TILE_NETLIST=$(OWN_TILE)/final.v \
 	  TOP_PARASITICS=$(OWN_TOP)/final.spef TILE_PARASITICS=$(OWN_TILE)/final.spef \
-	  CONSTRAINTS=constraints/rx_cluster MODE=$$mode PENDING=$(OWN_PENDING) \
+	  CONSTRAINTS=$(BUILD)/views/rx_cluster/rx_cluster_%s.sdc MODE=$$mode PENDING=$(OWN_PENDING) \
 	  $(FLAT_TIMING) checks/flat_timing.tcl > $(BUILD)/checks/flat_timing_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|OPEN|Error)|passed, ' $(BUILD)/checks/flat_timing_$$mode.log; \
 	done; exit $$status

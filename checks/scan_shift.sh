@@ -4,12 +4,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Levels named, or both. The make rules set SIMULATE, SIM_CELLS and LANES, and may move LEVEL_NETLIST
-# and LEVEL_CHAINS from build/LEVEL/final.v and build/LEVEL/scan_chains.txt.
+# and LEVEL_CHAINS from BUILD/LEVEL/final.v and BUILD/LEVEL/scan_chains.txt (BUILD is build unless set).
 levels=("$@")
 if [ ${#levels[@]} -eq 0 ]; then
     levels=(dec_tile rx_cluster)
 fi
-work=build/sim_scan
+build="${BUILD:-build}"
+work=$build/sim_scan
 passed=0
 failed=0
 
@@ -27,12 +28,12 @@ simulate() {
 
 netlist_of() {
     local variable=${1}_NETLIST
-    echo "${!variable:-build/$1/final.v}"
+    echo "${!variable:-$build/$1/final.v}"
 }
 
 chains_of() {
     local variable=${1}_CHAINS
-    echo "${!variable:-build/$1/scan_chains.txt}"
+    echo "${!variable:-$build/$1/scan_chains.txt}"
 }
 
 if [ -z "${SIMULATE:-}" ] || [ ! -s "${SIM_CELLS:-}" ]; then

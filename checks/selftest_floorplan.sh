@@ -4,8 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 level="${1:-dec_tile}"
-source_def="${2:-build/$level/floorplan.def}"
-work=build/checks
+build="${BUILD:-build}"
+source_def="${2:-$build/$level/floorplan.def}"
+work=$build/checks
 broken="$work/selftest_$level.def"
 mkdir -p "$work"
 

@@ -126,16 +126,16 @@ else
         no_input stage_slack "no database of the tile"
     fi
 
-    # Flat timing: the top's constraints with a core clock too fast for it
-    if [ -s "$top/final.v" ] && [ -s "$tile/final.v" ]; then
-        mkdir -p "$work/constraints"
-        sed -E 's/^set period [0-9]+/set period 400/' constraints/rx_cluster/func.sdc > "$work/constraints/func.sdc"
+    # Flat timing: the top's hand-off constraints with a core clock too fast for it
+    if [ -s "$top/final.v" ] && [ -s "$tile/final.v" ] && [ -s "$BUILD/views/rx_cluster/rx_cluster_func.sdc" ]; then
+        sed -E 's/(create_clock -name clk -period )[0-9.]+/\1400/' "$BUILD/views/rx_cluster/rx_cluster_func.sdc" \
+            > "$work/rx_cluster_func.sdc"
         expect flat_timing '^FAIL func\.setup\.SS -[0-9.]+ ps negative slack' \
             env TOP=rx_cluster TILE=dec_tile TOP_NETLIST="$top/final.v" TILE_NETLIST="$tile/final.v" \
-            TOP_PARASITICS="$top/final.spef" TILE_PARASITICS="$tile/final.spef" CONSTRAINTS="$work/constraints" \
-            MODE=func PENDING=signoff/pending $FLAT_TIMING checks/flat_timing.tcl
+            TOP_PARASITICS="$top/final.spef" TILE_PARASITICS="$tile/final.spef" \
+            CONSTRAINTS="$work/rx_cluster_%s.sdc" MODE=func PENDING=signoff/pending $FLAT_TIMING checks/flat_timing.tcl
     else
-        no_input flat_timing "no final netlist of both levels"
+        no_input flat_timing "no final netlist of both levels or no hand-off constraints"
     fi
 fi
 

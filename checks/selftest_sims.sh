@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-netlist="${dec_tile_NETLIST:-build/dec_tile/final.v}"
-chains="${dec_tile_CHAINS:-build/dec_tile/scan_chains.txt}"
+build="${BUILD:-build}"
+netlist="${dec_tile_NETLIST:-$build/dec_tile/final.v}"
+chains="${dec_tile_CHAINS:-$build/dec_tile/scan_chains.txt}"
 passed=0
 failed=0
 
@@ -69,8 +70,8 @@ EOF
 }
 
 # Scan chain with one scan input reconnected
-mkdir -p build/sim_scan/selftest
-broken=build/sim_scan/selftest/dec_tile_broken_chain.v
+mkdir -p $build/sim_scan/selftest
+broken=$build/sim_scan/selftest/dec_tile_broken_chain.v
 if change=$(break_netlist "$netlist" "$broken" scan); then
     output=$(dec_tile_NETLIST=$broken dec_tile_CHAINS=$chains bash checks/scan_shift.sh dec_tile)
     status=$?
@@ -86,8 +87,8 @@ else
 fi
 
 # Output flop without reset
-mkdir -p build/sim_xcheck/selftest
-broken=build/sim_xcheck/selftest/dec_tile_no_reset.v
+mkdir -p $build/sim_xcheck/selftest
+broken=$build/sim_xcheck/selftest/dec_tile_no_reset.v
 if change=$(break_netlist "$netlist" "$broken" reset); then
     output=$(dec_tile_NETLIST=$broken bash checks/xcheck.sh dec_tile.final)
     status=$?

@@ -5,12 +5,13 @@ cd "$(dirname "$0")/.."
 
 # Runs are LEVEL.STAGE, the synthesized netlist (synth) or the final one (final). The make rules
 # set SIMULATE, SIM_CELLS and LANES, and may move LEVEL_SYNTH and LEVEL_NETLIST from their places
-# in build/LEVEL.
+# in BUILD/LEVEL (BUILD is build unless set).
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
     runs=(dec_tile.synth rx_cluster.synth dec_tile.final rx_cluster.final)
 fi
-work=build/sim_xcheck
+build="${BUILD:-build}"
+work=$build/sim_xcheck
 passed=0
 failed=0
 
@@ -30,10 +31,10 @@ netlist_of() {
     local level=$1 stage=$2 variable
     if [ "$stage" = synth ]; then
         variable=${level}_SYNTH
-        echo "${!variable:-build/$level/synth.v}"
+        echo "${!variable:-$build/$level/synth.v}"
     else
         variable=${level}_NETLIST
-        echo "${!variable:-build/$level/final.v}"
+        echo "${!variable:-$build/$level/final.v}"
     fi
 }
 

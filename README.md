@@ -79,7 +79,9 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, both levels synthesized, placed, routed and merged to GDS, the equivalence of each routed netlist with its RTL and that proof's self-test, our floorplan, scan-shift and four-state checks, then sign-off's function checks (lock, design, bench, mutants) and its layout and timing checks of both routed levels (macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; at the top as two runs side by side) |
+| `make ci` | the test command, in three lanes side by side: the model's self-test and sign-off's function checks of each level (lock, design, bench, mutants, coverage); both levels synthesized, placed, routed and merged to GDS, with sign-off's early check of each placed level; then the flow's own final report of each routed level against `signoff/pending`, the equivalence of each routed netlist with its RTL, our floorplan, scan-shift and four-state checks, and the self-test of each of these |
+| `make signoff` | both levels rebuilt to GDS, one whole recorded sign-off run of the tile and then of the top (reports and output in `build/signoff/`), then our own checks (`own-checks`, `scan-shift`, `xcheck`, `equiv`, `floorplan-check`); fails on anything but SIGNOFF PASS or OPEN, and on any failing own check |
+| `make views` | the hand-off views of both levels in `build/views/LEVEL/`: GDS, LEF, netlist, Liberty and SPEF of each corner, SDC of each mode |
 | `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
 | `make own-checks` | our checks of SLVT share, pass-through structure, tile stage slack, summed IR drop and flat timing |
 | `make equiv` | the proof of each level's routed netlist against its RTL, in two steps (`tools/README.rst`) |
