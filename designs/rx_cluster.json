@@ -75,7 +75,9 @@
       "+test=lane_enable",
       "+test=config_reset",
       "+test=resets",
-      "+test=late_verdicts"
+      "+test=late_verdicts",
+      "+test=long_period",
+      "+test=reset_crossings"
     ],
     "timescale": "1ns/1ps"
   },

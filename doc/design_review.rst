@@ -27,7 +27,8 @@ First review
        open, then the gate closes, at a flit boundary. Enable opens the gate with the reset held.
        Counters stay on the ungated clock.
      - top bench, run ``test=lane_enable``: lane 5 disabled in mid-traffic, rst_n pulsed for 20 ns
-       while it is disabled, counters read zero, enabled again, relock and bit-exact flits
+       while it is disabled, counters read zero, enabled again, relock and bit-exact flits; lanes
+       stopped in the gap after a marker slot, a lane enabled again while it drains
    * - R2
      - Configuration lost or torn when one domain is reset: AM_PERIOD written during core reset returns
        to its default in the core; a register-port reset in mid-transfer delivers a mix of old and new
@@ -38,8 +39,9 @@ First review
        until the first bundle. Writes are acknowledged in the register clock domain; STATUS shows the
        core out of reset and the bundle applied. Each reset lasts at least 20 ns.
      - top bench, runs ``test=config_reset`` (AM_PERIOD written in core reset, reg_rst_n in 12 steps
-       across a transfer, requests at the reset's end) and ``test=resets`` (rst_n in 12 steps, both
-       resets together at 20 ns)
+       across a transfer, requests at the reset's end), ``test=resets`` (both resets together and
+       overlapping at 20 ns) and ``test=reset_crossings`` (rst_n in every core cycle and reg_rst_n in
+       every other one of a bundle transfer and a counter read open together)
    * - R3
      - Markers tracked by the counter alone: AM_PERIOD rewritten on one side drops data codewords without
        a flag, and a far end at half the core's period sends markers out as flits.
@@ -61,10 +63,11 @@ First review
      - The late uncorrectable flag is the normal case: about 41% of flagged flits leave with a symbol
        changed; at a repeated root the value depends on the inverse of zero.
      - moderate
-     - The output is defined exactly (every found root corrected with its Forney value, inverse of zero
-       taken as zero) and the departure from "passes unchanged" is an open item.
-     - tile bench (384 codewords) and top bench, run ``test=uncorrectable`` (flag on flit beat 63 in
-       cycle 107), bit-exact; open item in the README
+     - First the output was defined exactly and the departure from "passes unchanged" listed as open;
+       since the root search (V1 to V10 below) every flagged codeword leaves unchanged, and the inverse
+       of zero is computed only for codewords that are then flagged.
+     - tile bench, and top bench, run ``test=uncorrectable`` (flag on flit beat 63 in cycle 110); every
+       top run compares each flagged flit with the codeword as received
    * - R6
      - rd_out assumed to hold for three cycles; the kit's FakeRAM models drive it only in the cycle after
        a read.
@@ -86,7 +89,8 @@ First review
      - moderate
      - A snapshot clears the counter in the same cycle and keeps that cycle's count.
      - top bench, run ``test=counters``: reads 0 to 59 cycles before a predicted increment, sums
-       compared exactly
+       compared exactly. No run reaches saturation at 2**32 - 1, which takes at least 2**32 / 15
+       codewords, and the bench cannot preload a counter.
    * - R9
      - A plain two-stage register maps to 2,560 inverters on ASAP7, whose scan flops have only QN.
      - minor
@@ -97,13 +101,13 @@ First review
      - minor
      - The aligned beat always ends in the newest raw beat.
      - top bench: offset 0 in run ``test=correctable`` and offset 79 in ``test=uncorrectable`` both
-       give 41 cycles
+       give 44 cycles
    * - R11
      - Latency on every codeword cannot be seen for markers, which give no flit.
      - minor
      - Latency is measured on every flit codeword; markers are checked through the MARKERS counter.
-     - top bench, every run (latency measured on every flit codeword; MARKERS checked in
-       ``test=markers`` and ``test=late_verdicts``)
+     - top bench, every run (latency measured on every flit codeword and required constant; MARKERS
+       checked in ``test=markers``, ``test=late_verdicts`` and ``test=long_period``)
    * - R12
      - The SRAM, which has only a typical view, had 5% derate; sign-off wants 10%.
      - minor
@@ -134,7 +138,8 @@ Second review
      - serious
      - Marker slots are judged after decoding, on the corrected first beat. Lock is lost at once only
        when the codeword decodes and is not the marker; an uncorrectable marker slot counts as a miss.
-     - top bench, run ``test=correctable`` (8-symbol burst on a due marker's first beat keeps lock)
+     - top bench, run ``test=correctable`` (8-symbol burst on a due marker's first beat keeps lock);
+       run ``test=long_period`` locks and judges a marker slot at AM_PERIOD 1,024
    * - S2
      - Uncorrectable codewords leave with symbols changed, although a root-count search of about 85
        positions a cycle fits the tile's cell ceiling.
@@ -143,7 +148,8 @@ Second review
        positions in five cycles and decides the codeword before its first error beat leaves; the decode
        latency grows from 41 to 44 cycles (Plan of the receive cluster, section "Root search").
      - tile bench, every run (uncorrectable codewords checked to leave with error beats of zero);
-       top bench, run ``test=uncorrectable``
+       top bench, every run (each flagged flit equal to the received codeword), most of them in
+       ``test=uncorrectable`` and ``test=counters``
    * - S3
      - A legal flit whose first beat equals the marker drops lock in a slot where none is due, and a
        resent copy drops it again.
@@ -156,8 +162,8 @@ Second review
      - moderate
      - The register block sends its reset-value bundle when it leaves reset; the lanes follow it, losing
        lock if AM_PERIOD changes, and CONFIG_APPLIED stays low until it is applied.
-     - top bench, runs ``test=config_reset`` and ``test=resets`` (reg_rst_n alone with traffic
-       running)
+     - top bench, runs ``test=config_reset``, ``test=resets`` (reg_rst_n alone with traffic
+       running) and ``test=reset_crossings``
 
 Review of the root search
 -------------------------
@@ -224,14 +230,17 @@ latency, stage depth and cells.
      - The lock rules still gave the marker-slot verdict in cycle 107.
      - moderate
      - Changed to cycle 110.
-     - top bench, run ``test=markers``
+     - top bench, runs ``test=markers`` and ``test=late_verdicts`` (verdicts expected 110 cycles after
+       the slot; a lane that loses lock up to 100 cycles after the slot, or that is confirming a new
+       lock when the verdict comes, ignores it)
    * - V8
      - The interface left the end of a lane's drain undefined for a codeword whose last beat reaches the
        aligner in the cycle in which the drain ends.
      - minor
      - The interface now says that the drain ends in the first cycle with no flit in progress and none
        due in the decoder, and that a codeword whose last beat comes in or after that cycle is dropped.
-     - top bench, run ``test=lane_enable``
+     - top bench, run ``test=lane_enable`` (the codewords before and after a drain's end); the single
+       cycle in which a drain ends shows at no port, so no run can place a codeword's end on it
    * - V9
      - The Chien search was said to load three cycles after the solver's result is final, which is four
        cycles by the pipeline table.
@@ -244,3 +253,88 @@ latency, stage depth and cells.
      - Kept: the status also carries the count for the counters, and the interface's timing of beat 63
        stays as it is.
      - none needed
+
+Found by the top bench
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - A counter read is open when reg_rst_n falls and the requester drops reg_req at once. The core's
+       acknowledge reaches the register block within the two reg_clk edges of its reset synchronizer,
+       so reg_ack rises once with reg_req low (reg_rst_n low from 6,448.943 ns, reg_ack at the first
+       rising edge after it). With reg_rst_n falling just before a falling edge the same acknowledge
+       comes at the edge at which the synchronized reset asserts.
+     - minor
+     - None in the design. The interface does not say what the requester does with reg_req when it
+       asserts reg_rst_n. The bench holds the request until the synchronized reset has asserted and
+       takes an acknowledge that comes before then as a completed transfer; the interface should say
+       so.
+     - top bench, run ``test=reset_crossings``
+
+Reset cases
+-----------
+
+The requirement's reset cases and the runs of the top bench that cover them. Every reset after power-up
+lasts the minimum of 20 ns, except where a longer one is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - covered by
+   * - rst_n alone, in mid-traffic
+     - ``test=resets`` (with a counter read held, and a longer reset while STATUS is read),
+       ``test=lane_enable`` (with a lane disabled), ``test=reset_crossings``
+   * - reg_rst_n alone, in mid-traffic
+     - ``test=resets`` (a counter read abandoned), ``test=config_reset``, ``test=reset_crossings``
+   * - an access in the first cycle after each reset ends
+     - ``test=resets`` (INFO after reg_rst_n, a counter read and a write after rst_n, AM_PERIOD and a
+       counter read after overlapping resets), ``test=config_reset`` (requests from two cycles before
+       to three after the end of reg_rst_n), ``test=reset_crossings`` (after every step)
+   * - both resets together
+     - ``test=resets`` (at the same instant, overlapping by 10 ns each way round, and the register
+       port held 1,000 core cycles longer)
+   * - from a random start state
+     - ``test=resets``: six rounds, each from a random AM_PERIOD, lane enable, point in the traffic and
+       phase of both clocks, with a write or a counter read in flight, one of six kinds of reset
+   * - in each cycle of a transfer between the clocks
+     - ``test=reset_crossings``: rst_n in every core cycle and reg_rst_n every two core cycles of a
+       bundle transfer and a counter read open together; ``test=config_reset`` (reg_rst_n in 12 steps
+       of 5 core cycles across a bundle that changes AM_PERIOD)
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check of the top (run on the bench of this review's runs) leaves five survivors. Four
+change nothing that a port can see, by the reasoning below; none was proved so by the checker, which
+does not try survivors of a design this large.
+
+======  ==========================================================================================
+mutant  why no port can see it, or what a test would need
+======  ==========================================================================================
+6       The lock's beat-valid register without its reset can stay high only in the first cycle of a
+        lane reset; the back end and the tile take the same lane reset through one register, so both
+        are in reset then, and a lane reset lasts at least 8 cycles.
+13      open_marker_slot_q inverted in every cycle that does not load it is loaded at a codeword's
+        first beat and read at its 68th, after 66 inversions; a codeword with a gap or a restart is
+        loaded again before any read.
+92      The root search's early flag and length taken in every cycle instead of at its load: the
+        solver holds the locator and length from its done until the next codeword starts, at least 68
+        cycles later, and the flag is read about 6 cycles after the load.
+109     open_locked_q keeping only the lock flag of the last beat: within a complete codeword the lane
+        never leaves confirm or locked, so the flag can only rise, at the change from confirm to
+        locked, on beat 2 of the confirming marker slot, which gives no flit either way.
+18      Bit 17 of a counter stuck at 0 needs 131,072 events (about 8.9 million cycles for
+        CORRECTED_CODEWORDS). The bench cannot preload a counter without reaching inside the design,
+        which sign-off's netlist and mutant simulations do not allow, so counter saturation (review
+        R8) stays untested.
+======  ==========================================================================================

@@ -208,7 +208,9 @@ both                Both domains start from their reset values; the lanes stay i
 ==================  ===========================================================================
 
 An access may start in the first cycle after the register port's reset ends. A write then is
-acknowledged as usual, and its value is sent after the reset-value bundle. The pass-through keeps passing
+acknowledged as usual, and its value is sent after the reset-value bundle. A request open when reg_rst_n
+falls must be held until the register port is in reset, two reg_clk edges later: reg_ack can still rise
+once at those edges, and a requester that has already dropped reg_req must ignore it. The pass-through keeps passing
 data through every reset.
 
 Test ports

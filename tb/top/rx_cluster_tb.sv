@@ -4,20 +4,25 @@
 module rx_cluster_tb;
 
   localparam int LANES = 8;
-  localparam int SCAN_CHAINS = 4 * LANES + 4;
+  localparam int SCAN_CHAINS = 4 * LANES + 8;
 
   // format and timing from the specification
   localparam int BEATS = 68;
   localparam int FLIT_BEATS = 64;
   localparam logic [79:0] MARKER = 80'hC168_21E2_9B5D_3A0F_7C94;
   localparam int MARKER_TOLERANCE = 4;
-  localparam int DECODE_LATENCY = 41;
-  localparam int LAST_FLIT_BEAT = 107;
-  localparam int VERDICT_CYCLE = 107;
+  localparam int DECODE_LATENCY = 44;
+  localparam int LAST_FLIT_BEAT = 110;
+  localparam int VERDICT_CYCLE = 110;
   localparam int LATENCY_LIMIT = 44;
   localparam int PASS_LATENCY = 2;
+  localparam int CORE_RESET_SETTLE = 7;
+  localparam int GAP_FIRST = LAST_FLIT_BEAT - BEATS;
+  localparam int GAP_LAST = BEATS + 10;
+  localparam int LOCKED_LAG = 40;
   localparam real RESET_NS = 20.0;
   localparam int RESET_AM_PERIOD = 4;
+  localparam int LONG_PERIOD = 1024;
   localparam int REVISION = 1;
 
   // register map
@@ -273,6 +278,15 @@ module rx_cluster_tb;
     item_header[item] = out_scratch[source*BEATS][79:60];
   endfunction
 
+  // A codeword flagged uncorrectable leaves exactly as it was received.
+  function automatic logic [79:0] received_flit_beat(int item, int j);
+    return {rx_beat[item*BEATS + j][59:0], rx_beat[item*BEATS + j + 1][79:60]};
+  endfunction
+
+  function automatic logic [19:0] received_header(int item);
+    return rx_beat[item*BEATS][79:60];
+  endfunction
+
   // The marker codeword with five bit errors in its first beat, one past the lock's tolerance: all in
   // one 16-bit group (pattern 0 to 4, group 4 holding the marker's first 16 bits) or one in each group.
   function automatic void near_miss(int item, int pattern);
@@ -501,6 +515,13 @@ module rx_cluster_tb;
   longint link_cycle [LANES];
   int lock_count [LANES];
 
+  // Disables that the bench times exactly: the lane drains until the gap after the first marker slot
+  // that ends once the bundle is in, and stops there.
+  bit drain_wait [LANES];
+  longint drain_applied [LANES];
+  longint stop_slot [LANES];
+  longint last_slot_end [LANES];
+
   // codeword on its way in
   int send_item [LANES];
   longint send_first [LANES];
@@ -661,7 +682,23 @@ module rx_cluster_tb;
         count_add(l, MARKERS, 0, 1);
     end
     expected[l].push_back(entry);
+    if (send_slot[l] && send_epoch[l] == epoch[l] && !send_doubt[l] && drain_wait[l]) begin
+      if (last <= drain_applied[l]) begin
+        bench_fault($sformatf("lane %0d: marker slot ends at cycle %0d while a disable may be crossing", l, last));
+      end else begin
+        // The lane stops before this slot's status, so it is never judged.
+        trace(l, "lane stops after this marker slot");
+        drain_wait[l] = 1'b0;
+        stop_slot[l] = last;
+        epoch[l]++;
+        set_lock_state(l, OFF);
+        lane_enabled[l] = 1'b0;
+        send_item[l] = -1;
+        return;
+      end
+    end
     if (send_slot[l] && send_epoch[l] == epoch[l] && !send_doubt[l]) begin
+      last_slot_end[l] = last;
       verdict.due = last + VERDICT_CYCLE;
       verdict.epoch = epoch[l];
       verdict.item = send_item[l];
@@ -818,6 +855,7 @@ module rx_cluster_tb;
   longint header_free_until [LANES];
   bit header_cleared [LANES];
   longint reset_cut_until = 0;
+  int core_reset_low = 0;
   bit outputs_judged = 1'b0;
   int latency_min = 1 << 30;
   int latency_max = -1;
@@ -892,6 +930,9 @@ module rx_cluster_tb;
     if (!content)
       fail($sformatf("%s: header %h beat 0 %h, expected %h %h", entry_text(l, entry), header, data,
                      item_header[entry.item], flit_beat[entry.item*FLIT_BEATS]));
+    if (item_unc[entry.item] && (header !== received_header(entry.item) || data !== received_flit_beat(entry.item, 0)))
+      fail($sformatf("%s: flagged uncorrectable but changed, header %h beat 0 %h, received %h %h", entry_text(l, entry),
+                     header, data, received_header(entry.item), received_flit_beat(entry.item, 0)));
 
     latency = int'(cycle - entry.last);
     if (latency != DECODE_LATENCY)
@@ -984,6 +1025,12 @@ module rx_cluster_tb;
     if ($isunknown(header))
       fail($sformatf("lane %0d: flit_header unknown (%h)", l, header));
 
+    // The flit port of a lane in the core reset is held low once the reset has passed its synchronizer
+    // and the lane's own reset registers.
+    if (core_reset_low >= CORE_RESET_SETTLE && (valid || sof || unc || data !== '0 || header !== '0))
+      fail($sformatf("lane %0d: flit port valid %b sof %b flag %b header %h data %h, %0d cycles into a core reset", l,
+                     valid, sof, unc, header, data, core_reset_low));
+
     if (valid == 1'b0) begin
       if (data !== '0)
         fail($sformatf("lane %0d: flit_data %h while flit_valid is low", l, data));
@@ -1018,6 +1065,9 @@ module rx_cluster_tb;
           if (data !== expected_beat)
             fail($sformatf("lane %0d codeword %0d (%s): flit beat %0d is %h, expected %h", l, flit_sequence[l],
                            item_kind[flit_item[l]], j, data, expected_beat));
+          if (item_unc[flit_item[l]] && data !== received_flit_beat(flit_item[l], j))
+            fail($sformatf("lane %0d codeword %0d (%s): flagged uncorrectable but flit beat %0d is %h, received %h", l,
+                           flit_sequence[l], item_kind[flit_item[l]], j, data, received_flit_beat(flit_item[l], j)));
           if (unc !== (j == FLIT_BEATS - 1 && item_unc[flit_item[l]]))
             fail($sformatf("lane %0d codeword %0d (%s): flit_uncorrectable %b on flit beat %0d", l,
                            flit_sequence[l], item_kind[flit_item[l]], unc, j));
@@ -1150,6 +1200,7 @@ module rx_cluster_tb;
   // core clock: outputs of the last edge, then inputs for the next
   always @(negedge clk) begin
     cycle++;
+    core_reset_low = rst_n ? 0 : core_reset_low + 1;
     if (!rst_n && core_reset_seen == 1'b0) begin
       core_reset_seen = 1'b1;
       core_reset_asserted();
@@ -1183,6 +1234,23 @@ module rx_cluster_tb;
   bit reg_judged = 1'b0;
   longint reg_transfers = 0;
 
+  // rising edges of reg_clk that have sampled reg_rst_n low, for the reports
+  int reg_edges_in_reset = 0;
+  realtime reg_reset_fall = 0;
+
+  always @(negedge reg_rst_n)
+    reg_reset_fall = $realtime;
+
+  always @(posedge reg_clk)
+    reg_edges_in_reset = reg_rst_n ? 0 : reg_edges_in_reset + 1;
+
+  function automatic string reg_reset_text();
+    if (reg_rst_n)
+      return $sformatf("register port out of reset for %0d cycles", reg_since_release);
+    return $sformatf("reg_rst_n low since %0.3f ns, %0d rising edges of reg_clk", reg_reset_fall / 1ns,
+                     reg_edges_in_reset);
+  endfunction
+
   always @(negedge reg_clk) begin
     reg_cycle++;
     if (!reg_rst_n) begin
@@ -1199,11 +1267,12 @@ module rx_cluster_tb;
         fail($sformatf("reg_ack unknown in register cycle %0d", reg_cycle));
       end else begin
         if (reg_ack && !reg_req)
-          fail("reg_ack without reg_req");
+          fail($sformatf("reg_ack without reg_req at %0.3f ns (%s)", $realtime / 1ns, reg_reset_text()));
         if (reg_ack && reg_ack_last)
           fail("reg_ack high in two cycles in a row");
-        if (reg_ack && (reg_reset_low >= 3 || (reg_rst_n && reg_since_release <= 1)))
-          fail("reg_ack while the register port is in reset");
+        if (reg_ack && (reg_edges_in_reset >= 3 || (reg_rst_n && reg_since_release <= 1)))
+          fail($sformatf("reg_ack while the register port is in reset at %0.3f ns (%s)", $realtime / 1ns,
+                         reg_reset_text()));
       end
       reg_ack_last = reg_ack === 1'b1;
     end
@@ -1213,7 +1282,9 @@ module rx_cluster_tb;
     return address >= COUNTER_BASE && address < COUNTER_BASE + 8*LANES && address[2:0] < COUNTERS;
   endfunction
 
-  // One transfer; ack_limit 0 means no bound (held by a reset).
+  // One transfer; ack_limit 0 means no bound (held by a reset). When reg_rst_n falls, the request is
+  // held until the port's synchronized reset has asserted (two rising edges), and an acknowledge that
+  // comes before then completes the transfer.
   realtime reg_edge_time = 0;
 
   always @(negedge reg_clk)
@@ -1242,7 +1313,8 @@ module rx_cluster_tb;
     do begin
       @(negedge reg_clk);
       waited++;
-    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT && (reg_rst_n || through_reset));
+    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT &&
+               (reg_rst_n || reg_edges_in_reset < 2 || through_reset));
     result = 'x;
     reg_acknowledged = reg_ack === 1'b1;
     if (reg_ack !== 1'b1) begin
@@ -1635,6 +1707,108 @@ module rx_cluster_tb;
       fail($sformatf("snapshot sweep found no increment at %0d of %0d distances", missed, distances));
   endtask
 
+  // exact disables
+  task automatic wait_slot_end(int l, output longint slot_end);
+    longint seen;
+    seen = last_slot_end[l];
+    while (last_slot_end[l] == seen)
+      @(negedge clk);
+    slot_end = last_slot_end[l];
+  endtask
+
+  // Clears the lanes' enable bits just after a marker slot, so that the bundle is surely in before the next
+  // slot ends; with again set, the bits are set again before that slot.
+  task automatic disable_at_slot(logic [LANES-1:0] lanes, int reference, bit again);
+    longint slot_end;
+    longint ready;
+    step($sformatf("lanes %h disabled after a marker slot%s", lanes, again ? ", enabled again while draining" : ""));
+    wait_slot_end(reference, slot_end);
+    while (cycle < slot_end + GAP_LAST + 10)
+      @(negedge clk);
+    for (int l = 0; l < LANES; l++)
+      if (lanes[l]) begin
+        if (lock_state[l] != LOCKED || early_lock[l] || doubt[l] || last_slot_end[l] < slot_end - 1)
+          bench_fault($sformatf("lane %0d: not locked in phase with lane %0d for an exact disable", l, reference));
+        drain_wait[l] = 1'b1;
+        drain_applied[l] = NEVER;
+        if (!again)
+          header_free_until[l] = NEVER;
+      end
+    config_enable = config_enable & ~lanes;
+    reg_write_word(LANE_ENABLE, 32'(config_enable));
+    wait_config_applied(ready);
+    if (again) begin
+      config_enable = config_enable | lanes;
+      reg_write_word(LANE_ENABLE, 32'(config_enable));
+      wait_config_applied(ready);
+    end
+    if (ready + 10 >= slot_end + applied_period * BEATS + GAP_FIRST)
+      bench_fault($sformatf("disable of lanes %h applied in cycle %0d, too near the next marker slot", lanes, ready));
+    for (int l = 0; l < LANES; l++)
+      if (lanes[l]) begin
+        if (again)
+          drain_wait[l] = 1'b0;
+        else
+          drain_applied[l] = ready;
+      end
+  endtask
+
+  // STATUS shows the lanes locked until the gap after their stopping slot, and unlocked after it.
+  task automatic watch_drain(logic [LANES-1:0] lanes);
+    logic [31:0] value;
+    bit open;
+    longint start;
+    step($sformatf("watching lanes %h drain", lanes));
+    start = cycle;
+    do begin
+      read_status(value);
+      open = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!lanes[l])
+          continue;
+        if (stop_slot[l] < 0 || cycle < stop_slot[l] + GAP_FIRST) begin
+          if (value[16 + l] !== 1'b1)
+            fail($sformatf("lane %0d: STATUS shows it unlocked before the gap after its last marker slot", l));
+        end else if (cycle > stop_slot[l] + GAP_LAST + LOCKED_LAG && value[16 + l] !== 1'b0) begin
+          fail($sformatf("lane %0d: STATUS shows it locked %0d cycles after its last marker slot ended", l,
+                         cycle - stop_slot[l]));
+        end
+        if (stop_slot[l] < 0 || cycle < stop_slot[l] + GAP_LAST + 2 * LOCKED_LAG)
+          open = 1'b1;
+      end
+    end while (open && errors == 0 && cycle < start + 4 * applied_period * BEATS);
+    if (open && errors == 0)
+      bench_fault($sformatf("lanes %h did not stop within %0d cycles", lanes, cycle - start));
+  endtask
+
+  // A data codeword is complete when the link drops; the disable arrives while it is still in the decoder,
+  // and its flit must leave whole before the lane stops.
+  task automatic disable_while_decoding(int l);
+    longint slot_end;
+    longint done;
+    longint ready;
+    step($sformatf("lane %0d disabled with a codeword in its decoder", l));
+    wait_slot_end(l, slot_end);
+    done = slot_end + BEATS;
+    while (cycle < done + 1)
+      @(negedge clk);
+    if (expected[l].size() == 0 || expected[l][expected[l].size() - 1].last != done ||
+        expected[l][expected[l].size() - 1].tag != MUST)
+      bench_fault($sformatf("lane %0d: no flit codeword ends in cycle %0d", l, done));
+    gap_request[l] = 1'b1;
+    header_free_until[l] = NEVER;
+    config_enable[l] = 1'b0;
+    reg_write_word(LANE_ENABLE, 32'(config_enable));
+    if (cycle > done + 20)
+      bench_fault($sformatf("lane %0d: disable acknowledged %0d cycles after the codeword ended", l, cycle - done));
+    wait_config_applied(ready);
+    while (cycle < done + LAST_FLIT_BEAT + 12)
+      @(negedge clk);
+    epoch[l]++;
+    set_lock_state(l, OFF);
+    lane_enabled[l] = 1'b0;
+  endtask
+
   // runs
   task automatic run_workload();
     int offsets [12] = '{0, 79, 1, 40, 13, 27, 52, 66, 7, 33, 71, 58};
@@ -1973,6 +2147,21 @@ module rx_cluster_tb;
     wait_codewords(3);
     check_locked_bits("every lane enabled again");
 
+    // disables timed against the marker slots: two lanes stop in the gap after the next slot, a third
+    // is enabled again while it drains and goes on, a fourth stops once its last flit has left
+    disable_at_slot(8'b0000_0110, 1, 1'b0);
+    watch_drain(8'b0000_0110);
+    disable_at_slot(8'b0000_1000, 3, 1'b1);
+    wait_codewords(applied_period + 1);
+    check_locked_bits("lane 3 enabled again while draining");
+    disable_while_decoding(4);
+    wait_codewords(2);
+    check_locked_bits("lanes 1, 2 and 4 stopped");
+    set_enable('1);
+    wait_locked('1, 1500);
+    wait_codewords(3);
+    check_locked_bits("lanes 1, 2 and 4 enabled again");
+
     quiesce();
     check_counters("lane_enable");
     report_latency();
@@ -2137,11 +2326,183 @@ module rx_cluster_tb;
     report_latency();
   endtask
 
+  // A new AM_PERIOD at both ends, written just after a marker has started
+  task automatic change_period(int value);
+    longint ready;
+    step($sformatf("AM_PERIOD to %0d at both ends", value));
+    wait_beat(0, 8, 1'b1);
+    for (int l = 0; l < LANES; l++)
+      if (lane_enabled[l])
+        doubt_open(l, cycle, 4, 1'b1, 1'b0);
+    reg_write_word(AM_PERIOD, 32'(value));
+    config_period = value;
+    align_far_phase(value);
+    wait_config_applied(ready);
+    applied_period = value;
+    for (int l = 0; l < LANES; l++)
+      if (doubt[l])
+        doubt_close(l, ready, SEARCH, 1'b0);
+    wait_locked(config_enable, (2 * value + 2) * BEATS + 300);
+  endtask
+
+  // Both resets at the minimum length, each starting at its own offset in ns from now
+  task automatic both_resets(real core_start_ns, real register_start_ns);
+    reg_reset_values();
+    fork
+      begin
+        #(core_start_ns * 1ns);
+        rst_n = 1'b0;
+        #(RESET_NS * 1ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(register_start_ns * 1ns);
+        reg_rst_n = 1'b0;
+        #(RESET_NS * 1ns);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // A read held or ended by a core reset returns zero or the count from before the reset.
+  function automatic void check_read_across_reset(logic [31:0] value, bit acknowledged, longint low, longint high,
+                                                  int l, int n);
+    if (acknowledged && value != 0 && (value < low || value > high))
+      fail($sformatf("lane %0d counter %0d read across a core reset returned %0d, expected zero or %0d to %0d", l, n,
+                     value, low, high));
+  endfunction
+
+  // One reset round from a random state: a random marker period, a lane off in some rounds, a random
+  // point in the traffic and in both clocks' cycles, and a transfer in flight; then one kind of reset
+  // and an access in the first register cycle after it.
+  task automatic reset_round(int round);
+    int periods [4] = '{2, 3, 4, 5};
+    int kind;
+    int transfer;
+    int period;
+    int lane;
+    int index;
+    int off_lane;
+    bit core_hit;
+    longint low;
+    longint high;
+    longint ready;
+    logic [31:0] result;
+    logic [31:0] held;
+    logic [31:0] written;
+    bit held_acknowledged;
+    logic [LANES-1:0] mask;
+
+    kind = round % 6;
+    core_hit = kind != 1;
+    period = periods[random_range(0, 3)];
+    step($sformatf("reset round %0d, kind %0d, AM_PERIOD %0d", round, kind, period));
+    if (period != applied_period)
+      change_period(period);
+    off_lane = -1;
+    if (kind == 0) begin
+      off_lane = random_range(1, LANES - 1);
+      mask = '1;
+      mask[off_lane] = 1'b0;
+      set_enable(mask);
+    end
+    wait_locked(config_enable, (2 * period + 2) * BEATS + 300);
+    wait_cycles(random_range(0, 2 * BEATS));
+    #(random_range(0, 4999) * 1ps);
+
+    // transfer in flight
+    transfer = random_range(0, 2);
+    lane = random_range(0, LANES - 1);
+    index = random_range(0, COUNTERS - 1);
+    low = count_low[lane][index] - count_read[lane][index];
+    high = count_high[lane][index] - count_read[lane][index];
+    held_acknowledged = 1'b0;
+    if (transfer == 1)
+      fork
+        reg_access(1'b1, AM_PERIOD, 32'(applied_period), written, 0);
+      join_none
+    else if (transfer == 2)
+      fork
+        begin
+          reg_access(1'b0, COUNTER_BASE + 12'(8*lane + index), '0, held, 0);
+          held_acknowledged = reg_acknowledged;
+        end
+      join_none
+    #(random_range(0, 30000) * 1ps);
+    high = count_high[lane][index] - count_read[lane][index];
+
+    // resets
+    if (kind == 1) begin
+      for (int l = 0; l < LANES; l++)
+        if (period != RESET_AM_PERIOD)
+          doubt_open(l, cycle, 4, 1'b1, 1'b0);
+      reg_rst_n = 1'b0;
+      reg_reset_values();
+      if (period != RESET_AM_PERIOD)
+        align_far_phase(RESET_AM_PERIOD);
+      #(RESET_NS * 1ns);
+      reg_rst_n = 1'b1;
+    end else if (kind == 0) begin
+      pulse_core_reset(RESET_NS);
+    end else begin
+      align_far_phase(RESET_AM_PERIOD);
+      applied_period = RESET_AM_PERIOD;
+      for (int l = 0; l < LANES; l++)
+        lane_enabled[l] = 1'b1;
+      case (kind)
+        2: both_resets(0.0, 0.0);
+        3: both_resets(0.0, RESET_NS / 2.0);
+        4: both_resets(RESET_NS / 2.0, 0.0);
+        default: both_resets(0.0, RESET_NS * 0.75);
+      endcase
+    end
+
+    // access in the first register cycle after the reset, then a counter read
+    reg_access(1'b0, INFO, '0, result, LOCAL_ACK_LIMIT + 3, 1'b1);
+    if (result[15:0] !== {8'(REVISION), 8'(LANES)})
+      fail($sformatf("INFO read in the first cycle after reset round %0d: %h", round, result));
+    if (core_hit) begin
+      reg_read(COUNTER_BASE + 12'(8*((lane + 1) % LANES) + LOCK_LOSSES), result);
+      if (result !== '0)
+        fail($sformatf("LOCK_LOSSES read just after reset round %0d returned %h", round, result));
+    end
+    wait (reg_serving == reg_tickets);
+
+    // the transfer that was in flight
+    if (transfer == 2) begin
+      if (core_hit)
+        check_read_across_reset(held, held_acknowledged, low, high, lane, index);
+      else if (!held_acknowledged)
+        count_low[lane][index] = count_read[lane][index];
+      else if ($isunknown(held) || held < low || held > high)
+        fail($sformatf("lane %0d counter %0d read across a register port reset returned %0d, expected %0d to %0d", lane,
+                       index, held, low, high));
+      else
+        count_read[lane][index] += held;
+    end
+
+    // outcome
+    wait_config_applied(ready);
+    if (kind == 1) begin
+      applied_period = RESET_AM_PERIOD;
+      for (int l = 0; l < LANES; l++)
+        if (doubt[l])
+          doubt_close(l, ready, SEARCH, 1'b0);
+    end else begin
+      lanes_ready(ready);
+    end
+    check_config_readback();
+    wait_locked(config_enable, (2 * applied_period + 2) * BEATS + 300);
+    wait_codewords(2);
+    check_locked_bits($sformatf("after reset round %0d", round));
+    if (off_lane >= 0)
+      set_enable('1);
+  endtask
+
   task automatic run_resets();
     logic [31:0] result;
     logic [31:0] held;
     longint ready;
-    int value;
     bring_up();
     pool_correctable();
     lanes_from_pool(0);
@@ -2250,30 +2611,50 @@ module rx_cluster_tb;
     wait_codewords(2);
     check_locked_bits("after the register port's reset outlasted the core's");
 
-    // core reset in each cycle of a bundle transfer: the core applies the value written
-    for (int step = 0; step < 12; step++) begin
-      value = step % 2 == 0 ? 5 : 2;
+    // the core reset alone, then a write in the first register cycle after it
+    for (int l = 0; l < LANES; l++)
+      doubt_open(l, cycle, 4, 1'b1, 1'b0);
+    align_far_phase(3);
+    pulse_core_reset(RESET_NS);
+    reg_write_word(AM_PERIOD, 3);
+    config_period = 3;
+    wait_config_applied(ready);
+    applied_period = 3;
+    lanes_ready(ready);
+    check_config_readback();
+    wait_locked('1, 8 * BEATS + 300);
+    wait_codewords(2);
+    check_locked_bits("after a write in the first cycle after the core reset");
+
+    // both resets overlapping, each way round
+    for (int order = 0; order < 2; order++) begin
+      wait_cycles(random_range(0, BEATS - 1));
       for (int l = 0; l < LANES; l++)
-        doubt_open(l, cycle, 4, 1'b1, 1'b0);
-      reg_write_word(AM_PERIOD, value);
-      config_period = value;
-      applied_period = value;
-      #(step * 5 * period_ns * 1ns);
-      rst_n = 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        far_period[l] = value;
-        far_position[l] = 0;
-      end
-      #(RESET_NS * 1ns);
-      rst_n = 1'b1;
+        lane_enabled[l] = 1'b1;
+      align_far_phase(RESET_AM_PERIOD);
+      applied_period = RESET_AM_PERIOD;
+      if (order == 0)
+        both_resets(0.0, RESET_NS / 2.0);
+      else
+        both_resets(RESET_NS / 2.0, 0.0);
+      reg_access(1'b0, AM_PERIOD, '0, result, LOCAL_ACK_LIMIT + 3, 1'b1);
+      if (result[15:0] !== 16'(RESET_AM_PERIOD))
+        fail($sformatf("AM_PERIOD read in the first cycle after overlapping resets: %h", result));
+      reg_read(COUNTER_BASE + 12'(8*order + MARKERS), result);
+      if (result !== '0)
+        fail($sformatf("counter read just after overlapping resets returned %h", result));
       wait_config_applied(ready);
-      applied_period = value;
       lanes_ready(ready);
       check_config_readback();
-      wait_locked('1, (2 * value + 2) * BEATS + 300);
+      wait_locked('1, 1500);
       wait_codewords(2);
-      check_locked_bits($sformatf("core reset %0d core cycles after a write", step * 5));
+      check_locked_bits($sformatf("after overlapping resets, %s first", order == 0 ? "core" : "register port"));
     end
+
+    // from random states
+    for (int round = 0; round < 6; round++)
+      reset_round(round);
+
     quiesce();
     check_counters("resets");
     report_latency();
@@ -2308,8 +2689,177 @@ module rx_cluster_tb;
     wait_codewords(3);
     wait_locked('1, 1500);
     wait_codewords(2);
+
+    // The link drops just after a marker slot and comes back with a marker at once, so the lane is
+    // confirming a new lock when the old slot's verdict arrives: a good marker, data, or a flagged codeword.
+    for (int l = 0; l < LANES; l++)
+      fork
+        automatic int lane = l;
+        begin
+          longint ended;
+          int item;
+          case (lane % 3)
+            0: item = MARKER_ITEM;
+            1: item = pool[lane];
+            default: item = find_flagged(lane);
+          endcase
+          wait_slot_end(lane, ended);
+          marker_override[lane].push_back(item);
+          wait_slot_end(lane, ended);
+          set_link(lane, 1'b0);
+          wait_cycles(8);
+          far_position[lane] = 0;
+          set_link(lane, 1'b1);
+          trace(lane, $sformatf("link back %0d cycles after a marker slot (%s)", cycle - ended, item_kind[item]));
+        end
+      join_none
+    wait_codewords(3 * applied_period + 2);
+    wait_locked('1, 1500);
+    wait_codewords(2);
+    check_locked_bits("after stale verdicts");
+
     quiesce();
     check_counters("late_verdicts");
+    report_latency();
+  endtask
+
+  // Each reset alone, at the minimum length, in each core cycle of a bundle transfer and a counter read
+  // that are open together, with an access in the first cycle after it
+  task automatic run_reset_crossings();
+    logic [31:0] result;
+    logic [31:0] held;
+    bit held_acknowledged;
+    bit finished;
+    longint ready;
+    longint low;
+    longint high;
+    int lane;
+    int value;
+    int steps;
+    bring_up();
+    pool_correctable();
+    lanes_from_pool(1);
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = (l * 23 + 5) % 80;
+    links_up(0);
+    wait_locked('1, 1500);
+    wait_codewords(2);
+
+    // Register port reset, in steps of two core cycles, which puts it at least three times in each
+    // register cycle. The bundle carries the values that the reset restores, so every lane keeps its
+    // lock, and the read that the reset cuts off is abandoned.
+    finished = 1'b0;
+    steps = 0;
+    for (int k = 0; !finished; k += 2) begin
+      lane = (k / 2) % LANES;
+      @(negedge reg_clk);
+      held_acknowledged = 1'b0;
+      fork
+        reg_write_word(AM_PERIOD, RESET_AM_PERIOD);
+        begin
+          read_counter(lane, MARKERS, 1'b1);
+          held_acknowledged = reg_acknowledged;
+        end
+      join_none
+      #(k * period_ns * 1ns);
+      finished = reg_serving == reg_tickets;
+      reg_rst_n = 1'b0;
+      reg_reset_values();
+      #(RESET_NS * 1ns);
+      reg_rst_n = 1'b1;
+      read_counter((lane + 1) % LANES, LOCK_LOSSES, 1'b1);
+      wait (reg_serving == reg_tickets);
+      if (!held_acknowledged)
+        count_low[lane][MARKERS] = count_read[lane][MARKERS];
+      wait_config_applied(ready);
+      check_config_readback();
+      steps++;
+    end
+    check_locked_bits("after register port resets across transfers");
+    $display("register port reset swept in %0d steps", steps);
+
+    // Core reset, with lane 0 alone running. Each step writes a new AM_PERIOD, which the core must
+    // apply after the reset, and reads a counter that holds at least one count.
+    set_enable(LANES'(1));
+    for (int l = 1; l < LANES; l++)
+      set_link(l, 1'b0);
+    finished = 1'b0;
+    steps = 0;
+    for (int k = 0; !finished; k++) begin
+      value = k % 2 == 0 ? 2 : 3;
+      while (count_low[0][MARKERS] <= count_read[0][MARKERS])
+        @(negedge clk);
+      @(negedge reg_clk);
+      doubt_open(0, cycle, 4, 1'b1, 1'b0);
+      low = count_low[0][MARKERS] - count_read[0][MARKERS];
+      held_acknowledged = 1'b0;
+      fork
+        reg_write_word(AM_PERIOD, value);
+        begin
+          reg_access(1'b0, COUNTER_BASE + 12'(MARKERS), '0, held, 0);
+          held_acknowledged = reg_acknowledged;
+        end
+      join_none
+      config_period = value;
+      #(k * period_ns * 1ns);
+      finished = reg_serving == reg_tickets;
+      high = count_high[0][MARKERS] - count_read[0][MARKERS];
+      applied_period = value;
+      far_period[0] = value;
+      far_position[0] = 0;
+      pulse_core_reset(RESET_NS);
+      reg_read(COUNTER_BASE + 12'(8 + LOCK_LOSSES), result);
+      if (result !== '0)
+        fail($sformatf("counter read in the first cycle after a core reset returned %h", result));
+      wait (reg_serving == reg_tickets);
+      if (finished && (!held_acknowledged || held < low || held > high))
+        fail($sformatf("counter read before a core reset returned %0d, expected %0d to %0d", held, low, high));
+      else if (!finished)
+        check_read_across_reset(held, held_acknowledged, low, high, 0, MARKERS);
+      wait_config_applied(ready);
+      lanes_ready(ready);
+      check_config_readback();
+      wait_locked(LANES'(1), (2 * value + 2) * BEATS + 300);
+      steps++;
+    end
+    $display("core reset swept over %0d core cycles", steps);
+    wait_codewords(2);
+    check_locked_bits("after core resets across transfers");
+    quiesce();
+    check_counters("reset_crossings");
+    report_latency();
+  endtask
+
+  // The longest marker period in use: two lanes lock from their first marker, the others are off
+  task automatic run_long_period();
+    int bound;
+    bring_up();
+    set_enable(LANES'(3));
+    set_period(LONG_PERIOD);
+    pool_correctable();
+    lanes_from_pool(0);
+    lane_offset[0] = 37;
+    lane_offset[1] = 0;
+
+    // lane 1's far end puts data where the confirming marker is due, so that lane goes back to search
+    marker_override[1].push_back(MARKER_ITEM);
+    marker_override[1].push_back(pool[3]);
+
+    // the first marker comes one codeword after the links, clear of the window in which search may start
+    far_position[0] = LONG_PERIOD - 1;
+    far_position[1] = LONG_PERIOD - 1;
+
+    set_link(0, 1'b1);
+    set_link(1, 1'b1);
+    bound = (2 * LONG_PERIOD + 1) * BEATS + 4;
+    wait_locked(LANES'(1), bound);
+    if (lock_cycle[0] + 4 - link_cycle[0] > bound)
+      bench_fault($sformatf("lane 0 locked %0d cycles after its first valid beat", lock_cycle[0] + 4 - link_cycle[0]));
+    wait_codewords(5);
+    check_locked_bits($sformatf("AM_PERIOD %0d", LONG_PERIOD));
+    check_config_readback();
+    quiesce();
+    check_counters("long_period");
     report_latency();
   endtask
 
@@ -2325,6 +2875,8 @@ module rx_cluster_tb;
       "config_reset": run_config_reset();
       "resets": run_resets();
       "late_verdicts": run_late_verdicts();
+      "long_period": run_long_period();
+      "reset_crossings": run_reset_crossings();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2363,6 +2915,10 @@ module rx_cluster_tb;
       rate_first_start[l] = -1;
       lock_change[l] = 0;
       lock_count[l] = 0;
+      drain_wait[l] = 1'b0;
+      drain_applied[l] = NEVER;
+      stop_slot[l] = -1;
+      last_slot_end[l] = -1;
       sequence_mode[l] = 1'b0;
       for (int n = 0; n < COUNTERS; n++) begin
         count_low[l][n] = 0;
@@ -2374,6 +2930,8 @@ module rx_cluster_tb;
       latency_by_offset[s] = -1;
     stream_defaults();
     void'($value$plusargs("test=%s", test));
+    if (test == "long_period" || test == "reset_crossings")
+      watchdog_us = 120.0;
     verbose = $test$plusargs("verbose");
     load_vectors();
     if (errors == 0)
