@@ -569,12 +569,14 @@ machine's sign-off capacity of about 110,000 synthesized cells.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ecaf774, the last commit that changed rtl/. Both levels have
-been taken to GDS at full size from it, sign-off has been run whole on both, and the routed netlists
-of both levels are proved equal to it. A later change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit message.
+The RTL of both levels is frozen again at commit e123b2f, the last commit that changed rtl/. The first
+freeze (commit ecaf774) was lifted for the root search, which the requirement that an uncorrectable
+codeword pass unchanged called for, and for the top's wider scan ports that the larger tiles needed.
+Both levels have been taken to GDS at full size from the new RTL, and the routed netlists of both levels
+are proved equal to it. A later change to the RTL needs a reason from a report, a review finding or a
+failing test, named in its commit message.
 
-The top's die outline at this freeze is 532.656 um wide and 266.220 um tall (2:1 to within 0.1%, long
-edges north and south). It follows from the tile's 66% utilization at placement, which sets the tile
-at 52.0 x 134.46 um, and from the channel rule, which sets the lane pitch at 62.208 um and the channels
-at 10.208 um (section Floorplan).
+The top's die outline at this freeze is 657.072 um wide and 328.590 um tall (2:1 to within 0.02%, long
+edges north and south). It follows from the tile's 66% utilization at placement and the bands of about
+25 um that the top keeps beside the tile row, which set the tile at 67.5 x 201.96 um, and from the
+channel rule, which sets the lane pitch at 77.760 um and the channels at 10.260 um (section Floorplan).
