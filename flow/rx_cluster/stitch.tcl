@@ -142,8 +142,16 @@ foreach entry $sequence {
     }
     lappend chains [list $port $tile_clock $head $members]
 }
+# The register block's chain must not end on a synchronizer's first stage either: one whose output
+# reaches its second stage through an inverter is not moved ahead of it, and once ended the register
+# chain on u_regs.lane[1].u_locked_sync.u_stage1, which sign-off's crossing check refused.
 foreach clock $other_clocks port $other_ports {
-    lappend chains [list $port $clock {} [serpentine_order [lsearch -all -inline -exact -index 3 $links $clock]]]
+    set members [serpentine_order [lsearch -all -inline -exact -index 3 $links $clock]]
+    set last [lindex $members end]
+    if {[regexp {\.u_stage1$} [lindex $last 0]] && [llength $members] > 1} {
+        set members [lreplace $members end-1 end $last [lindex $members end-1]]
+    }
+    lappend chains [list $port $clock {} $members]
 }
 
 # Wiring: a tile chain keeps its input net from the port, a free chain gets a buffer at its port
