@@ -27,7 +27,24 @@ top-q1                      fd052de   rx_cluster  sign-off    n/a       n/a     
 top-q3                      1190ba0   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
 top-ir5                     1190ba0   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
 top-signoff2                d97f76f   rx_cluster  sign-off    +64.0     0         +1.6      0      0       11,858
+tile-root-flat              (flat)    dec_tile    placement   +31.6     0         n/a       54%    n/a     n/a
+tile-root-groups            04a2947   dec_tile    routed      +6.3      0         +6.8      0      0       n/a
+tile-signoff3               fe282fe   dec_tile    sign-off    +6.9      0         +7.2      0      0       9,473
+top-newsize1                e123b2f   rx_cluster  routed      -59.2     -61.7     +4.0      0      0       n/a
+top-newsize2                e123b2f   rx_cluster  routed      +0.4      0         +8.0      0      0       n/a
+top-t1                      e123b2f   rx_cluster  sign-off    +142.6    0         +5.1      0      n/a     n/a
+top-ir6                     e123b2f   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
+final-layout                0bd9b67   dec_tile    routed      +12.5     0         +5.6      0      0       9,594
+final-layout                0bd9b67   rx_cluster  routed      +1.9      0         +14.0     0      0       n/a
+tile-signoff4               7f9db60   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
+top-signoff3                f4495aa   rx_cluster  sign-off    (stopped: crossings failed; 17 checks passed)
+final-layout2               a927928   rx_cluster  routed      +3.7      0         +14.0     0      0       n/a
+top-cross                   a927928   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
-Records: first-synthesis.rst, first-placement.rst, back-end.rst. runs/signoff.csv holds the figures
-of the last recorded sign-off run, written by the sign-off command.
+Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst. Run tile-root-flat
+was made on the flat root search, which was never committed. Runs tile-root-groups to top-ir6 were made
+on builds of the working tree around the commit named (top-newsize1 with the tiles' scan ports still on
+the east edge, top-t1 and top-ir6 with the top's ECO hold margin at 8 ps); runs/root-search.rst says
+which. runs/signoff.csv holds the figures of the last recorded sign-off runs, written by the sign-off
+command.

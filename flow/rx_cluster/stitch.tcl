@@ -143,13 +143,19 @@ foreach entry $sequence {
     lappend chains [list $port $tile_clock $head $members]
 }
 # The register block's chain must not end on a synchronizer's first stage either: one whose output
-# reaches its second stage through an inverter is not moved ahead of it, and once ended the register
-# chain on u_regs.lane[1].u_locked_sync.u_stage1, which sign-off's crossing check refused.
+# reaches its second stage through an inverter is not moved ahead of it, and the register chain ended
+# on such stages of lanes 1 and 2 in turn, which sign-off's crossing check refused. Its last flop that
+# is no first stage goes to its end.
 foreach clock $other_clocks port $other_ports {
     set members [serpentine_order [lsearch -all -inline -exact -index 3 $links $clock]]
-    set last [lindex $members end]
-    if {[regexp {\.u_stage1$} [lindex $last 0]] && [llength $members] > 1} {
-        set members [lreplace $members end-1 end $last [lindex $members end-1]]
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp {\.u_stage1$} [lindex $members $index 0]]} {
+            break
+        }
+    }
+    if {$index >= 0} {
+        set last [lindex $members $index]
+        set members [concat [lreplace $members $index $index] [list $last]]
     }
     lappend chains [list $port $clock {} $members]
 }

@@ -1,0 +1,139 @@
+Root search and the layouts at the new size
+===========================================
+
+The root search (Plan of the receive cluster, section "Root search") changed the tile, and with it the
+top's outline. These are the runs that decided its structure and the new layouts, newest last.
+
+Flat evaluation, congested (run tile-root-flat). The first RTL evaluated the locator at 109 positions
+as one flat network of 28,557 cells, and the tile came to 69,332 synthesized cells. Placement met setup
+by 31.6 ps, but global routing on M2 to M5 overflowed:
+
+::
+
+    [WARNING GRT-9012] 54% of the die asks for more than detailed routing can fill, up to 254% near
+    (17.1, 47.9) um.
+
+The root search's cells took the south half of the tile at about 45% of its area, and the horizontal
+gcells there asked for 32 to 37 tracks where 17 to 24 were free. Two placement trials on the same netlist
+showed that this was not a placement problem: with routability-driven placement the overflow covered
+59% of the die, and with a lower density target as well 62%. The flat network shares XOR terms across
+all 109 positions, so its intermediate nets span the whole search.
+
+Groups of eight (run tile-root-groups). The positions are built in 14 groups that keep their borders in
+synthesis (rtl/tile/root_group.v), so that terms are shared within a group only. A trial synthesis of
+one, four and eight positions gave 357, 353 and 337 cells a position, and the tile came to 76,772 cells.
+Global routing then ended with no overflow at the same 66% utilization, and placement met setup by 21 ps.
+
+=====================  =========  ==============  =================  ===========================
+evaluation             cells      placement WNS   global route       routed
+=====================  =========  ==============  =================  ===========================
+flat                   69,332     +31.6 ps        54% of die over    not routed
+groups of eight        76,772     +31.1 ps        no overflow        setup +6.3 ps, hold +6.8 ps
+=====================  =========  ==============  =================  ===========================
+
+Tile width. A first layout at 64.8 um gave a tile of 64.8 x 210.33 um and top bands of 18.9 um. The
+width was raised to 67.5 um so that the top keeps bands of about 25 um (Plan, section "Floorplan"); the
+tile is then 67.5 x 201.96 um.
+
+Tile sign-off on that layout (run tile-signoff3, not recorded). Every check passed but two:
+
+::
+
+    FAIL  clocks       8 of 10 items passed, 584 s
+            fail slew/func/TT: 96.809 ps (at most 60), u_root_search.root_q[48]$_DFF_P_/CLK; 105 of 2842 pins over
+    FAIL  record       7 of 15 items passed, 0 s
+
+The record check compares with the figures recorded for the old tile and needs a recorded run of the new
+one. The clock slew came from the tile's clock gate copies: their patches were made of equal counts of
+registers in bands by height, and over the root search, where registers are sparse, a patch of 24 spread
+over 80 um. The patches are now made by halving the longer side of a box until it holds at most 24
+registers within 15 um (179 copies against 118), and the worst clock pin slew at the typical corner,
+read in the flow, went from 63.8 to 47.4 ps.
+
+Top at the new outline (runs top-newsize1 and top-newsize2). The top derives its outline from the tile's
+abstract: 657.072 x 328.590 um, lane pitch 77.760 um, channels 10.260 um, bands of 25.92, 24.84 and
+24.75 um. Its chains would have held about 1,020 flops with the tiles' 710 or 711, so the top has 40 scan
+ports. The first routed top missed setup on one path only:
+
+::
+
+    lane[0].u_tile/scan_in[3] (dec_tile)  970.1 1029.3  -59.2 (VIOLATED)
+
+The chain's port stood on the east edge and lane 0's tile at the west end, about 600 um away, where ten
+repeaters took 415 ps. The ports of each tile's chains now stand on the south edge in the channel east of
+the tile, and the second layout met setup by 0.4 ps and hold by 2.0 ps in the flow's final report.
+
+ECO stage. Both levels now have an ECO stage on the routed database (flow/LEVEL/eco.tcl), which reads
+setup and hold on extracted wires and repairs only where a check misses its margin. On the second top
+it took hold from 2.0 to 8.0 ps (172 cells added, 542 resized). Sign-off's timing checks of that layout
+(run top-t1, slack, electrical, clocks, corners, parasitics) read setup +142.6 ps and hold +5.1 ps, the
+hold on pass_in[6] into its first flop at the fast corner, 2.9 ps below the flow's own.
+
+Drop (run top-ir6, on the second top). The tile's straps of 0.312 um (two steps up M5's width table from
+0.12 um) brought the drop at the tiles' feed nodes within the top's 2% share:
+
+::
+
+    PASS  ir           2 of 2 items passed, 2482 s
+    VDD: Worstcase IR drop: 7.35e-03 V   Percentage drop  : 1.05 %
+    VSS: Worstcase IR drop: 8.64e-03 V   Percentage drop  : 1.23 %
+
+===========  ================  =================  =================
+rail         top-signoff2      top-ir6            share
+===========  ================  =================  =================
+VDD          2.215%            1.051%             2%
+VSS          2.451%            1.234%             2%
+===========  ================  =================  =================
+
+The lumped feed node is therefore no longer a cause of a miss, and both 'tool:' rows left the pending
+list. Power in the same run: 337.07 mW, each tile counting 23.73 mW.
+
+Flat timing. Our flat timing of both levels read hold at the pass-through's inputs 5.8 ps below zero
+where the top's own view read +8.0 ps, because it read the source constraints in the flat design, whose
+port budgets then count from a mean clock arrival that takes in the tiles' registers. It now reads the
+top's hand-off constraints, whose budgets count from the named register of the top's own view. The ECO's
+hold margin was raised to 14 ps before that cause was found, and it stays: on the final layout its hold
+repair took the flow's setup from +8.2 to +1.9 ps (at the flit outputs), where sign-off's view of the
+same kind of layout read setup +142.6 ps.
+
+Final layout (run final-layout, the flow of commit 0bd9b67 from a fresh clone, 9 minutes 41 seconds).
+The tile came out byte for byte as in the working build (its GDS compared equal).
+
+=============  ==============================  ===============================================
+level          ECO                             flow's final report
+=============  ==============================  ===============================================
+dec_tile       setup -2.0 to +12.5 ps, 1 cell  setup +12.5 ps, hold +5.6 ps, no router marker
+               resized
+rx_cluster     hold 4.2 to 14.0 ps, 1,240      setup +1.9 ps, hold +14.0 ps, no router marker
+               cells added, 3,644 resized
+=============  ==============================  ===============================================
+
+Own checks on it, run in the same clone: flat timing, function mode setup +1.8 ps and hold +9.4 ps,
+shift mode +222.6 and +11.5 ps; SLVT 0%; pass-through 1,280 of 1,280 bits; tile stage slack positive at
+every stage of the routed tile, the least +14.1 ps at the root search's flags:
+
+::
+
+    PASS stage.root_search_terms 36.3 ps at 174 registers, cycle 34-38
+    PASS stage.root_flags 14.1 ps at 109 registers, cycle 35-39
+    PASS stage.root_count 20.2 ps at 5 registers, cycle 36-40
+    PASS stage.verdict_and_output 72.6 ps at 88 registers, cycle 41
+    PASS stages_cover_registers 2842 of 2842 registers
+
+Floorplan and scan targets 11 and 21 passed; scan shift 46 and four-state 22 passed; the four
+equivalence proofs equivalent.
+
+Whole runs. The tile gives SIGNOFF PASS (run tile-signoff4, recorded; setup +15.1 ps, hold +6.2 ps,
+23.74 mW). The top's whole run on the layout of commit f4495aa (run top-signoff3) passed size, structure,
+equiv, design, rtl, bench, gatesim, coverage, grid, mutants, drc, lvs, placement, parasitics, electrical,
+slack and corners, and failed crossings:
+
+::
+
+    fail synchroniser/u_config.config_acknowledge*: ... stage 1 of 2 (u_regs.lane[1].u_locked_sync.u_stage1)
+    must feed one flip-flop of its own clock and nothing else, and feeds scan_out[39], ...
+
+It was stopped there. The register chain's end was swapped (commit a927928, run final-layout2: setup
++3.7 ps, hold +14.0 ps, no router marker; floorplan, scan shift and equivalence pass), but the crossing
+check of that layout (run top-cross) found the chain ending on lane 2's first stage. The last commit
+moves the chain's last flop that is no first stage to its end; its stitch stage ran, nothing after it.

@@ -3,72 +3,81 @@
 A flit-FEC receive cluster for a scale-up accelerator switch, built as an ASAP7 hard macro at
 1.40625 GHz. Each of its 8 lanes takes 80-bit beats from a 112.5 Gb/s SerDes, locks on the alignment
 markers, corrects up to 15 symbol errors in each RS(544,514) codeword over GF(2^10) and hands one
-640-byte flit per codeword to the link layer. Each lane has a hardened decoder tile (syndromes, a
-reformulated inversionless Berlekamp-Massey solver and a Chien search with Forney error values) and a
-64x256 SRAM as its codeword buffer. A 1,280-bit bus of the neighbouring transmit cluster crosses the
-macro through two register stages. The register port runs on its own 200 MHz clock.
+640-byte flit per codeword to the link layer; a codeword with more errors leaves unchanged and flagged.
+Each lane has a hardened decoder tile (syndromes, a reformulated inversionless Berlekamp-Massey solver, a
+root search that decides each codeword before its first beat leaves, and a Chien search with Forney
+error values) and a 64x256 SRAM as its codeword buffer. A 1,280-bit bus of the neighbouring transmit
+cluster crosses the macro through two register stages. The register port runs on its own 200 MHz clock.
 
 ![Routed top level, 8 lanes](doc/pictures/rx_cluster_routed.png)
 
-The picture shows the routed top (532.7 x 266.2 um): the register strip at the west end, eight decoder
-tiles in one row with a channel beside each, and the lanes' SRAMs north of them, under the dense M8
-stripes of the power grid. It comes from the layout of commit d97f76f.
+The picture shows the routed top (657.1 x 328.6 um): the register strip at the west end, eight decoder
+tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the
+layout of commit 0bd9b67, built from a fresh clone (run final-layout).
 
 ## Status
 
-Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS in a whole sign-off run at commit
-df36643 (run tile-signoff2, recorded). The top (rx_cluster) gives SIGNOFF OPEN in a whole run at
-commit d97f76f (run top-signoff2, recorded in runs/signoff.csv): every check passes but the static
-drop, whose two rows in `signoff/pending` are open as a limit of the sign-off command's analysis (the
-rows start with 'tool:'; our summed check of both levels stands in, see below). The RTL is frozen at
-commit ecaf774 (Plan of the receive cluster, section "RTL freeze"). The figures below come from run
-top-signoff2 unless a row names another run.
+Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS in a whole recorded sign-off run of its
+final layout (run tile-signoff4, commit 7f9db60 on the layout of commit 0bd9b67, built from a fresh clone;
+runs/signoff.csv). The top (rx_cluster) has no whole sign-off run of its final layout (commit a927928).
+Its whole run on the layout of commit f4495aa (run top-signoff3) passed 17 checks, among them bench,
+coverage, mutants, gatesim, equiv, rtl, drc, lvs, grid, placement, electrical and slack, and failed
+crossings: the register block's scan chain ended on a synchronizer's first stage. Commit a927928 swapped
+that end, but sign-off's crossing check of its layout (run top-cross) found the chain ending on the next
+such stage (lane 2's). The last commit moves the chain's last flop that is no first stage to its end;
+its stitch stage ran without error, but its layout was not routed or checked here, and no whole run of
+the top was made on it (about two hours). The checks that this layout has been given are in the table
+and in runs/root-search.rst. The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um
+(Plan of the receive cluster, section "RTL freeze"). signoff/pending is empty: the earlier drop rows were
+removed once the drop passed.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +10.1 ps; top +64.0 ps (sign-off, both modes) | tile-signoff2, top-signoff2 |
-| hold at FF | 0 | tile +11.0 ps; top +1.6 ps (sign-off) | tile-signoff2, top-signoff2 |
-| flat timing across the levels | setup and hold met | function mode setup +24.4 ps, hold +1.6 ps; shift +284.5 / +5.4 ps | own flat timing on commit d97f76f |
-| register clock | 5 ns | met (sign-off slack) | top-signoff2 |
-| decode latency | at most 44 cycles, constant | 41 on every flit codeword, spread 0 (bench figure) | tile-signoff2 and top-signoff2 |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | top-signoff2 |
-| cycles per codeword | 68 | 68 (bench figure) | top-signoff2 |
-| lanes | 8 to 12, nearest 320,000 placed cells | 8 (388,000 synthesized cells) | first-synthesis |
-| tile utilization at start | 66% | 66.0% | band-registers |
-| channels between tiles | at most 12 um | 10.2 um | band-registers |
-| outline | 2:1, long edges north and south | 532.656 x 266.220 um | band-registers |
-| SLVT share | at most 28% | 0% at both levels | own SLVT check on commit d97f76f |
-| layers | tiles M1-M5, top M1-M7, power M8-M9 | as routed | tile-signoff2, top-signoff2 |
-| scan chains | at most about 1,000 flops | 957 or 958 (35 chains), 117 (register block) | own floorplan check on commit d97f76f |
-| power | (none stated) | top 299.9 mW with its tiles; tile 19.9 mW | top-signoff2, tile-signoff2 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.298% VDD, 0.287% VSS; top 2.215% VDD and 2.451% VSS at the tiles' feed nodes (0.72% and 0.95% on the top's own grid, read in run top-signoff on the same grid); sum 2.513% and 2.738% | tile-signoff2, top-signoff2, own summed check |
-| coverage | 90% of lines and branches | top 99.4% and 98.6% | top-signoff2 |
-| mutants | 85% of all, 70% of control | top 26 of 30 and 18 of 20 | top-signoff2 |
+| core clock, setup at SS | 711 ps | tile +15.1 ps (sign-off); top +3.7 ps in the flow's final report of the final layout, +22.8 ps in sign-off's timing of an earlier routing (top-t1) | tile-signoff4, final-layout2, top-t1 |
+| hold at FF | 0 | tile +6.2 ps (sign-off); top +14.0 ps in the flow's final report; +5.1 ps in sign-off's timing of an earlier routing | tile-signoff4, final-layout2, top-t1 |
+| flat timing across the levels | setup and hold met | function mode +1.8 / +9.4 ps, shift +222.6 / +11.5 ps, on the layout of commit 0bd9b67 | final-layout (own flat timing) |
+| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | tile-signoff4, top-signoff3 |
+| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | tile-signoff4, top-signoff3 |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | top-signoff3 |
+| cycles per codeword | 68 | 68 (bench figure) | top-signoff3 |
+| lanes | 8 to 12, nearest 320,000 placed cells | 8 (665,288 synthesized cells) | Plan, section "Size and lane count" |
+| tile cells | at most 86,000 synthesized | 76,772 | tile-signoff4 |
+| tile utilization at start | 66% | 66.0% | final-layout (own floorplan check) |
+| channels between tiles | at most 12 um | 10.260 um | final-layout |
+| outline | 2:1, long edges north and south | 657.072 x 328.590 um | final-layout |
+| SLVT share | at most 28% | 0% at both levels | final-layout (own SLVT check) |
+| scan chains | at most about 1,000 flops | 916 or 917 (39 chains), 117 (register block) | final-layout2 |
+| power | (none stated) | top 337.07 mW with its tiles (earlier routing); tile 23.74 mW | top-ir6, tile-signoff4 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile within its share (sign-off pass); top 1.051% VDD, 1.234% VSS at the tiles' feed nodes (earlier routing of the same grid) | tile-signoff4, top-ir6 |
+| coverage | 90% of lines and branches | top passes | top-signoff3 |
+| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20; tile passes | top-signoff3, tile-signoff4 |
+| crossings | synchronizers feed only their second stage | failed on the layouts of f4495aa and a927928; the last commit's fix not yet checked | top-signoff3, top-cross |
 
 Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
 misses and weaknesses:
 
-- The top's drop misses its 2% share only at the nodes where sign-off's analysis draws each tile's
-  current, from one point at the middle of each of the tile's M5 straps; the tile's own run feeds the
-  tile over those straps, so neither level models the current entering along them. Our summed check
-  of both levels (tile plus top) stays within the requirement's 3% and stands in; the rows stay open.
-- Hold at the top is met by 1.6 ps at the fast corner, on a scan link from lane 6's lock register into
-  the configuration block; flat timing across both levels reads the same 1.6 ps in function mode.
-- An uncorrectable codeword passes unchanged only when the key-equation solver flags it; a codeword
-  flagged after its Chien search leaves with the corrections made on it (Plan of the receive cluster,
-  section "Chien search and Forney"). A root search ahead of the corrector is not built.
-- Six top mutants survive (four of 30 and two of 20): a lost reset of the lock's beat-valid register, two registers whose
-  inversion toggles an even number of times before use, a marker-slot condition that never gives a
-  flit, a counter bit that needs 131,072 events, and the flit-decode flag on lane disable, where the
-  interface's wording on a codeword decoded but not yet sent is open.
-- No vector reaches a root at which the odd part of the locator is zero (the inverse-of-zero case).
-- The top bench does not cover a stale verdict reaching a lane that is confirming a new lock, counter
-  saturation, an AM_PERIOD as large as 1,024, or a re-enable while a lane is draining.
-- Sign-off's DRC ran its deck on 292 of the top's 1,458 windows in run top-signoff2, not on all of them.
+- Counter saturation (design review R8) is not tested: the bench cannot preload a counter without
+  reaching inside the design, and one top mutant (a counter bit that needs 131,072 events) survives.
+  Four other top mutants survive; each changes nothing that a port can see by the reasoning in the
+  design review (section "Surviving mutants"), which the checker did not prove.
+- The top's setup margin in the flow's own final report is +1.9 ps, at the flit outputs, after the ECO
+  stage repaired hold to 14 ps; sign-off's timing of the top reads it with more room (table above).
+- CI does not meet its 30-minute aim: the CI script passed in 52 minutes on this machine (on the tree of
+  commit fe30cf4 with the bench changes of commit f4495aa not yet committed), most of it in the top's
+  function checks (bench 1,087 s, coverage 1,312 s, mutants 2,934 s).
+- Sign-off's DRC ran its deck on a sample of windows (the tile's 36 of 147 in run tile-signoff4), and its
+  check of the tile's RTL against its netlist rests 1,545 of 8,615 compare points on 20,000 random cycles
+  rather than on a proof. Our own equivalence proofs cover both levels in full.
+- On the broken netlists of their self-test, the equivalence steps of both levels' RTL and of the tile's
+  routed netlist end with no verdict within their budgets (exit 2) rather than a found difference; that
+  is not a pass, and the self-test takes it as the miss it is.
 - The SRAM's power is only what its Liberty states, so the top's power and drop are estimates there.
-- CI runs the flow at full size and sign-off's layout and timing checks of the routed top: the CI script
-  on a fresh clone of commit 400fc43 passed in 82 minutes on this machine, most of it in the top's
-  timing audit; the aim of 30 minutes is not met.
+- The fast-corner views read both of the kit's fast RVT simple-gate libraries, so their delays come from
+  the later file, while the flow's hold repair uses the earlier one.
+- Lock at AM_PERIOD 1,024 is tested in its best case (about 70,000 cycles), not its worst (about 139,000).
+- make signoff's steps were run separately in one fresh clone, the tile's whole run at commit 7f9db60 and
+  the top's and our own checks at commit f4495aa, on the layout that commit 0bd9b67 built there; the
+  commits between them changed no input of the layout or of the tile's checks.
 
 ## Building
 
