@@ -141,6 +141,7 @@ model-test:
 	python3 tests/model_selftest.py
 
 include checks/sims.mk
+include checks/counters.mk
 
 # Sign-off runs
 # The configurations name their inputs under build/, so a run with another BUILD would judge the files
@@ -219,7 +220,8 @@ flow-report-selftest: $(TOP)/final_checks.rpt
 # top's function checks start once its power grid stage has written the bumps, and take the longest, so
 # they come first. Every tool in a lane runs on 8 threads; -O keeps each target's output in one piece.
 CI_JOBS ?= 3
-CI_GOALS = function-check-rx_cluster function-check-dec_tile model-test tile-routed top-routed \
+CI_GOALS = function-check-rx_cluster function-check-dec_tile model-test counter-test counter-selftest \
+	tile-routed top-routed \
 	early-check-dec_tile early-check-rx_cluster flow-report-check flow-report-selftest \
 	floorplan-check floorplan-selftest ci-equiv ci-sims
 .PHONY: ci ci-equiv ci-sims

@@ -89,8 +89,12 @@ First review
      - moderate
      - A snapshot clears the counter in the same cycle and keeps that cycle's count.
      - top bench, run ``test=counters``: reads 0 to 59 cycles before a predicted increment, sums
-       compared exactly. No run reaches saturation at 2**32 - 1, which takes at least 2**32 / 15
-       codewords, and the bench cannot preload a counter.
+       compared exactly. No top run reaches saturation at 2**32 - 1, which takes at least 2**32 / 15
+       codewords. Saturation is tested in a unit bench of the lane counters (``make counter-test``),
+       which preloads each counter near the limit: single events and symbol increments of 0 to 15 up to
+       and past the limit, a snapshot of a saturated counter (reads 0xFFFFFFFF, restarts from that
+       cycle's increment), a snapshot of another index, reset, and 4,000 random cycles. Its self-test
+       (``make counter-selftest``) runs it on a copy whose counters wrap, where it must fail.
    * - R9
      - A plain two-stage register maps to 2,560 inverters on ASAP7, whose scan flops have only QN.
      - minor
@@ -335,6 +339,7 @@ mutant  why no port can see it, or what a test would need
         locked, on beat 2 of the confirming marker slot, which gives no flit either way.
 18      Bit 17 of a counter stuck at 0 needs 131,072 events (about 8.9 million cycles for
         CORRECTED_CODEWORDS). The bench cannot preload a counter without reaching inside the design,
-        which sign-off's netlist and mutant simulations do not allow, so counter saturation (review
-        R8) stays untested.
+        which sign-off's netlist and mutant simulations do not allow. Saturation (review R8) is
+        tested instead in the unit bench of the lane counters, which this mutant, drawn on the whole
+        top, does not reach; the mutant still survives sign-off's draw.
 ======  ==========================================================================================

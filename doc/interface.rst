@@ -148,8 +148,8 @@ n    name                    counts
 4    MARKERS                 marker slots judged good (decoded first beat equals the marker) while locked
 ===  ======================  ===========================================================================
 
-A counter is updated in the cycle in which the codeword's status is known, which is the cycle in which its
-flit beat 63 leaves for counters 0 to 2. A read of a counter takes a snapshot in one core cycle: the value
+A counter is updated one core cycle after its event: for counters 0 to 2 the event is the codeword's
+status, known in the cycle in which its flit beat 63 leaves. A read of a counter takes a snapshot in one core cycle: the value
 read is the counter's value before that cycle, and the counter then holds only the increment of that cycle.
 No count is lost when a snapshot and an increment meet. A read of a counter whose lane is disabled returns
 its value as usual; a lane's counters are cleared only by the core reset.

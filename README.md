@@ -56,8 +56,9 @@ removed once the drop passed.
 Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
 misses and weaknesses:
 
-- Counter saturation (design review R8) is not tested: the bench cannot preload a counter without
-  reaching inside the design, and one top mutant (a counter bit that needs 131,072 events) survives.
+- Counter saturation (design review R8) is tested only in a unit bench of the lane counters
+  (`make counter-test`, which preloads the counters), not in the top bench, which cannot reach 2**32
+  events. One top mutant (a counter bit that needs 131,072 events) survives sign-off's draw.
   Four other top mutants survive; each changes nothing that a port can see by the reasoning in the
   design review (section "Surviving mutants"), which the checker did not prove.
 - The top's setup margin in the flow's own final report is +1.9 ps, at the flit outputs, after the ECO
