@@ -117,10 +117,12 @@ top: $(TOP)/placed.odb $(TOP)/placed.png
 include flow/rx_cluster/rules.mk
 
 # Pictures for the documents, scaled down by averaging so that placed cells show as grey
-doc-pictures: $(TILE)/placed.png $(TOP)/placed.png
+doc-pictures: $(TILE)/placed.png $(TOP)/placed.png $(TILE)/final.png $(TOP)/final.png
 	mkdir -p doc/pictures
 	convert $(TOP)/placed.png -filter Box -resize 1000x -colors 64 doc/pictures/rx_cluster_placed.png
 	convert $(TILE)/placed.png -filter Box -resize 300x -colors 64 doc/pictures/dec_tile_placed.png
+	convert $(TOP)/final.png -filter Box -resize 1000x -colors 64 doc/pictures/rx_cluster_routed.png
+	convert $(TILE)/final.png -filter Box -resize 300x -colors 64 doc/pictures/dec_tile_routed.png
 
 # Checks of the placed levels
 .PHONY: doc-pictures floorplan-check floorplan-selftest model-test

@@ -48,9 +48,11 @@ Outline
 -------
 
 Figures taken from a layout name the run they come from, as listed in the table of runs (Runs). The
-layout is that of run final-layout, the flow of commit 0bd9b67 built from a fresh clone, with the tile
-enlarged for the root search. The Plan of the receive cluster derives its outline in the section
-"Floorplan". Neither level of this layout has been signed off yet (see What is not signed off).
+floorplan, pins and bumps are those of run final-layout, the flow of commit 0bd9b67 built from a fresh
+clone, with the tile enlarged for the root search. The final layout (run signoff-run6, commit 15d65de)
+keeps them and the tile, and changes only the order of the top's register chain. The Plan of the
+receive cluster derives its outline in the section "Floorplan". The tile is signed off, the top is not
+(see What is not signed off).
 
 =========================================  ========================  =================
 figure                                     value                     run
@@ -167,8 +169,9 @@ Run top-ir6 ran only sign-off's power and drop checks, on an earlier route of th
 floorplan, pins and bumps as run final-layout, and its power counts each tile at the 23.73 mW of the
 tile's own run. Run tile-signoff3 was a whole sign-off of an earlier layout of the tile at its present
 outline. It failed its clocks check (clock slew 96.8 ps at TT against the 60 ps limit), and the tile
-was changed afterwards. The figures of both runs stand until the whole sign-off runs of this layout,
-tile-signoff4 and top-signoff3, replace them. The power includes the SRAMs at what their model states,
+was changed afterwards. On the final layout the tile reads 23.74 mW and a drop of 0.285% VDD and
+0.278% VSS (run signoff-run6), and the top's drop check passed there, with its figure lost (see What is
+not signed off). The power includes the SRAMs at what their model states,
 which is an estimate, and the requirement's drop budget assumes 3 mW for each SRAM.
 
 The drop the chip may add. The requirement allows 3% per rail, shared as 1% in the tile and 2% at the
@@ -232,8 +235,8 @@ clk, inside a tile                    345.6 ps    not yet measured    not yet me
 These are the flow's figures, not sign-off's. They are the clock network delay at the reference pin in
 the final timing reports of both levels, at SS with the 5% late derate. In the same report of the top,
 clk reaches its sinks between 109.9 ps (a tile's clock pin) and 568.0 ps (an SRAM clock pin), and
-reg_clk between 70.1 and 139.0 ps. The arrivals at TT and FF will come from the whole sign-off runs of
-this layout (tile-signoff4 and top-signoff3).
+reg_clk between 70.1 and 139.0 ps. The flow's arrivals at TT and FF have not been taken. Sign-off's clock
+arrival figure for the tile is 320.3 ps at SS, 226.6 ps at TT and 172.6 ps at FF (run signoff-run6).
 
 Reset and programming
 ---------------------
@@ -295,26 +298,24 @@ What rests on estimates
   drivers and loads at the ports (BUFx2_ASAP7_75t_L, 10 fF) are assumed.
 - The power and the drop come from a simulated workload without cell delays, so glitch power is left
   out, and from the extraction of the kit's one set of rules at every corner.
-- Sign-off's DRC runs its deck on a share of the top's windows. That share is not yet measured for this
-  layout and will come from run top-signoff3.
+- Sign-off's DRC runs its deck on a share of the windows: 436 of the top's 2,178 and 36 of the tile's
+  147 in run signoff-run6.
 
 What is not signed off
 ----------------------
 
-Neither level of the layout of run final-layout has been through a whole sign-off run, so the macro is
-not signed off. Those runs will be tile-signoff4 and top-signoff3. The last whole run of the tile,
-tile-signoff3, failed its clocks check on a tile layout that was changed afterwards, and the top's last
-run, top-ir6, checked only power and static drop (see Supply). Flat timing across both levels is our
-own check only, since sign-off times the top with the tile's timing model. On the layout of run
-final-layout it gives setup +1.8 ps and hold +9.4 ps in function mode, and +222.6 ps and +11.5 ps in
-shift mode.
+The tile gives SIGNOFF PASS in a whole run of the final layout (signoff-run6: setup +15.1 ps, hold
++6.2 ps). The macro is not signed off: the top's whole run of the same build passed 20 checks, setup
++11.3 ps and hold +5.9 ps among them, and was killed for lack of memory before its verdict. Its
+remaining checks were run with ``--only``, which is no sign-off (runs signoff-run6-rest and
+signoff-run6-ir, in the table of runs). Flat timing across both levels is our own check only, since
+sign-off times the top with the tile's timing model. On the final layout it gives setup +9.1 ps and hold
++9.3 ps in function mode, and +230.4 ps and +11.8 ps in shift mode.
 
 Figures not yet measured
 ------------------------
 
-The clock arrivals at TT and FF, and the share of windows that sign-off's DRC covers, have not been
-measured on this layout, and the power and drop figures rest on the earlier layouts of runs top-ir6
-and tile-signoff3. All of them will be taken from the whole sign-off runs tile-signoff4 and
-top-signoff3. What the requirement and the interface fix stays as it is: the edge and layer of each
+The flow's clock arrivals at TT and FF have not been taken, and the top's power and drop figures rest
+on the earlier routing of run top-ir6, since the figures of the top's whole run were lost with it. What the requirement and the interface fix stays as it is: the edge and layer of each
 pin, the pass-through alignment, the supply pins on M9, the bump pitch and size, the clocks, the port
 budgets and the reset and programming sequences.

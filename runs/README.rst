@@ -40,11 +40,18 @@ tile-signoff4               7f9db60   dec_tile    sign-off    +15.1     0       
 top-signoff3                f4495aa   rx_cluster  sign-off    (stopped: crossings failed; 17 checks passed)
 final-layout2               a927928   rx_cluster  routed      +3.7      0         +14.0     0      0       n/a
 top-cross                   a927928   rx_cluster  sign-off    n/a       n/a       n/a       0      n/a     n/a
+top-cross2                  15d65de   rx_cluster  sign-off    n/a       n/a       n/a       n/a    n/a     n/a
+signoff-run6                15d65de   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
+signoff-run6                15d65de   rx_cluster  sign-off    +11.3     0         +5.9      0      0       n/a
+signoff-run6-rest           15d65de   rx_cluster  sign-off    n/a       n/a       n/a       n/a    n/a     n/a
+signoff-run6-ir             15d65de   rx_cluster  sign-off    n/a       n/a       n/a       n/a    n/a     n/a
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst. Run tile-root-flat
 was made on the flat root search, which was never committed. Runs tile-root-groups to top-ir6 were made
 on builds of the working tree around the commit named (top-newsize1 with the tiles' scan ports still on
 the east edge, top-t1 and top-ir6 with the top's ECO hold margin at 8 ps); runs/root-search.rst says
-which. runs/signoff.csv holds the figures of the last recorded sign-off runs, written by the sign-off
-command.
+which. Run signoff-run6 is one `make signoff` from a fresh clone; its top run was killed before its verdict
+(runs/root-search.rst), and signoff-run6-rest and signoff-run6-ir ran the checks that it had not
+finished, and the drop, with `--only` on the same build. runs/signoff.csv holds the figures of the last
+recorded sign-off runs, written by the sign-off command.

@@ -137,3 +137,54 @@ It was stopped there. The register chain's end was swapped (commit a927928, run 
 +3.7 ps, hold +14.0 ps, no router marker; floorplan, scan shift and equivalence pass), but the crossing
 check of that layout (run top-cross) found the chain ending on lane 2's first stage. The last commit
 moves the chain's last flop that is no first stage to its end; its stitch stage ran, nothing after it.
+
+One make signoff from a fresh clone
+-----------------------------------
+
+Run signoff-run6 is `make signoff` in a fresh clone of commit 15d65de, with an empty build folder. The
+commit's fix of the register chain holds: the top's chain 39 now ends on ``u_regs.lane[4].u_locked_sync.u_stage2``
+(traced from ``scan_out[39]`` through its output buffers in the final netlist), and sign-off's crossings
+check passed on that layout, first alone (run top-cross2, ``--only crossings``) and then in the whole
+run. Both levels were rebuilt to GDS in about 10 minutes.
+
+The tile's whole run gave SIGNOFF PASS with the lock compared (26 passed; setup +15.1 ps, hold +6.2 ps
+at FF, 23.74 mW, drop 0.285% VDD and 0.278% VSS, 36 of 147 DRC windows). Its figures equal those of run
+tile-signoff4, as the layout is the same.
+
+The top's whole run passed these checks, in this order, before it was ended:
+
+::
+
+    PASS  lock, size, structure, design, equiv, rtl                      (first 189 s)
+    PASS  bench        16 of 16 items passed, 1154 s
+    PASS  gatesim      24 of 24 items passed, 1422 s
+    PASS  coverage     3 of 3 items passed, 1477 s
+    PASS  placement    4 of 4 items passed, 1637 s
+    PASS  crossings    7 of 7 items passed, 2085 s
+    PASS  grid         7 of 7 items passed, 2509 s
+    PASS  drc          3 of 3 items passed, 3052 s   (436 of 2178 windows)
+    PASS  power        4 of 4 items passed, 3082 s
+    PASS  mutants      2 of 2 items passed, 3106 s   (survivors 6, 13, 18; 92, 109)
+    PASS  parasitics, electrical, slack, corners     3914 s
+    PASS  ir           2 of 2 items passed, 4271 s
+
+The slack check's reports give setup +11.3 ps at SS and hold +5.9 ps at FF in function mode (shift mode
++238.1 ps and +5.9 ps). During the timing audit that came next, a CI run was started beside it to
+measure CI's time; the sign-off process had grown to 35 GB, and the kernel killed it when memory ran out
+(``Out of memory: Killed process ... (python3) ... anon-rss:35110932kB``). It wrote no report.json and
+no verdict, so this is no sign-off. The CI run was stopped too.
+
+make signoff went on to our own checks: SLVT share 0%, pass-through 4 of 4, stage slack 16 of 16 (least
++14.1 ps, root flags), flat timing (function +9.1 ps setup, +9.3 ps hold; shift +230.4 ps, +11.8 ps),
+scan shift, four-state, equivalence and floorplan (21 of 21: 40 chains, longest 917) passed. The summed
+drop failed, as a check must when its input is missing:
+
+::
+
+    FAIL rx_cluster - cannot read: [Errno 2] No such file or directory: 'build/signoff/rx_cluster/report.json'
+
+The invocation ended ``make signoff: missed signoff-rx_cluster own-checks, 5 passed, 2 failed``.
+
+The checks that the whole run had not finished were then run on the same build with ``--only`` (run
+signoff-run6-rest: clocks, sdc, constrained, exceptions, routing, lvs, macros, levels, goals, faults),
+and the drop again on its own (run signoff-run6-ir), each alone in memory but for the other.

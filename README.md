@@ -13,45 +13,45 @@ cluster crosses the macro through two register stages. The register port runs on
 
 The picture shows the routed top (657.1 x 328.6 um): the register strip at the west end, eight decoder
 tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the
-layout of commit 0bd9b67, built from a fresh clone (run final-layout).
+layout of commit 15d65de, built from a fresh clone (run signoff-run6).
 
 ## Status
 
-Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS in a whole recorded sign-off run of its
-final layout (run tile-signoff4, commit 7f9db60 on the layout of commit 0bd9b67, built from a fresh clone;
-runs/signoff.csv). The top (rx_cluster) has no whole sign-off run of its final layout (commit a927928).
-Its whole run on the layout of commit f4495aa (run top-signoff3) passed 17 checks, among them bench,
-coverage, mutants, gatesim, equiv, rtl, drc, lvs, grid, placement, electrical and slack, and failed
-crossings: the register block's scan chain ended on a synchronizer's first stage. Commit a927928 swapped
-that end, but sign-off's crossing check of its layout (run top-cross) found the chain ending on the next
-such stage (lane 2's). The last commit moves the chain's last flop that is no first stage to its end;
-its stitch stage ran without error, but its layout was not routed or checked here, and no whole run of
-the top was made on it (about two hours). The checks that this layout has been given are in the table
-and in runs/root-search.rst. The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um
-(Plan of the receive cluster, section "RTL freeze"). signoff/pending is empty: the earlier drop rows were
-removed once the drop passed.
+Not signed off. Both levels were rebuilt from a fresh clone of commit 15d65de by `make signoff` (run
+signoff-run6; the commits after it change no input of the layout). The decoder tile (dec_tile) gives
+SIGNOFF PASS in that invocation's whole recorded run, the lock compared (runs/signoff.csv). The top's
+whole run passed 20 checks (lock, size, structure, design, equiv, rtl, bench, gatesim, coverage,
+placement, crossings, grid, drc, power, mutants, parasitics, electrical, slack, corners and ir) and was
+then ended by the kernel when the machine ran out of memory, during its timing audit, while a CI run
+was started alongside it. It wrote no report.json and no verdict. The checks that it had not finished
+(clocks, sdc, constrained, exceptions, routing, lvs, macros, levels, goals, faults) and the drop were run
+again on the same layout with `--only` (runs signoff-run6-rest and signoff-run6-ir); such runs are no
+sign-off. Their outcome is in the table and in runs/root-search.rst. A whole top run takes about 75
+minutes of checks on this machine plus its timing audit, and needs most of its 48 GB: it must run
+alone. The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um (Plan of the receive
+cluster, section "RTL freeze"). signoff/pending is empty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +15.1 ps (sign-off); top +3.7 ps in the flow's final report of the final layout, +22.8 ps in sign-off's timing of an earlier routing (top-t1) | tile-signoff4, final-layout2, top-t1 |
-| hold at FF | 0 | tile +6.2 ps (sign-off); top +14.0 ps in the flow's final report; +5.1 ps in sign-off's timing of an earlier routing | tile-signoff4, final-layout2, top-t1 |
-| flat timing across the levels | setup and hold met | function mode +1.8 / +9.4 ps, shift +222.6 / +11.5 ps, on the layout of commit 0bd9b67 | final-layout (own flat timing) |
-| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | tile-signoff4, top-signoff3 |
-| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | tile-signoff4, top-signoff3 |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | top-signoff3 |
-| cycles per codeword | 68 | 68 (bench figure) | top-signoff3 |
+| core clock, setup at SS | 711 ps | tile +15.1 ps, top +11.3 ps (sign-off's slack check, both passed) | signoff-run6 |
+| hold at FF | 0 | tile +6.2 ps, top +5.9 ps (sign-off's slack check, both passed) | signoff-run6 |
+| flat timing across the levels | setup and hold met | function mode +9.1 / +9.3 ps, shift +230.4 / +11.8 ps | signoff-run6 (own flat timing) |
+| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | signoff-run6 |
+| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | signoff-run6 |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | signoff-run6 |
+| cycles per codeword | 68 | 68 (bench figure) | signoff-run6 |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (665,288 synthesized cells) | Plan, section "Size and lane count" |
-| tile cells | at most 86,000 synthesized | 76,772 | tile-signoff4 |
+| tile cells | at most 86,000 synthesized | 76,772 | signoff-run6 |
 | tile utilization at start | 66% | 66.0% | final-layout (own floorplan check) |
-| channels between tiles | at most 12 um | 10.260 um | final-layout |
-| outline | 2:1, long edges north and south | 657.072 x 328.590 um | final-layout |
-| SLVT share | at most 28% | 0% at both levels | final-layout (own SLVT check) |
-| scan chains | at most about 1,000 flops | 916 or 917 (39 chains), 117 (register block) | final-layout2 |
-| power | (none stated) | top 337.07 mW with its tiles (earlier routing); tile 23.74 mW | top-ir6, tile-signoff4 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile within its share (sign-off pass); top 1.051% VDD, 1.234% VSS at the tiles' feed nodes (earlier routing of the same grid) | tile-signoff4, top-ir6 |
-| coverage | 90% of lines and branches | top passes | top-signoff3 |
-| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20; tile passes | top-signoff3, tile-signoff4 |
-| crossings | synchronizers feed only their second stage | failed on the layouts of f4495aa and a927928; the last commit's fix not yet checked | top-signoff3, top-cross |
+| channels between tiles | at most 12 um | 10.260 um | signoff-run6 (own floorplan check) |
+| outline | 2:1, long edges north and south | 657.072 x 328.590 um | signoff-run6 |
+| SLVT share | at most 28% | 0% at both levels | signoff-run6 (own SLVT check) |
+| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | signoff-run6 (own floorplan check) |
+| power | (none stated) | tile 23.74 mW; top see runs/root-search.rst | signoff-run6, signoff-run6-ir |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top passed in the whole run (its figure was lost with it) | signoff-run6, signoff-run6-ir |
+| coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top passes | signoff-run6 |
+| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run6 |
+| crossings | synchronizers feed only their second stage | both levels pass | signoff-run6 |
 
 Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
 misses and weaknesses:
@@ -61,12 +61,13 @@ misses and weaknesses:
   events. One top mutant (a counter bit that needs 131,072 events) survives sign-off's draw.
   Four other top mutants survive; each changes nothing that a port can see by the reasoning in the
   design review (section "Surviving mutants"), which the checker did not prove.
-- The top's setup margin in the flow's own final report is +1.9 ps, at the flit outputs, after the ECO
-  stage repaired hold to 14 ps; sign-off's timing of the top reads it with more room (table above).
-- CI does not meet its 30-minute aim: the CI script passed in 52 minutes on this machine (on the tree of
-  commit fe30cf4 with the bench changes of commit f4495aa not yet committed), most of it in the top's
-  function checks (bench 1,087 s, coverage 1,312 s, mutants 2,934 s).
-- Sign-off's DRC ran its deck on a sample of windows (the tile's 36 of 147 in run tile-signoff4), and its
+- The top's setup margin in the flow's own report after its ECO stage is +9.1 ps (hold +13.7 ps, run
+  signoff-run6); the ECO's hold repair took it from +14.4 ps. Sign-off reads +11.3 ps.
+- CI does not meet its 30-minute aim: on a clean clone of commit 15d65de it passed in 2,693 s (45
+  minutes), most of it in the top's function checks. A measurement with the counter bench added was
+  started and stopped unfinished, to give the sign-off run its memory.
+- Sign-off's DRC ran its deck on a sample of windows (the tile's 36 of 147 and the top's 436 of 2,178 in
+  run signoff-run6), and its
   check of the tile's RTL against its netlist rests 1,545 of 8,615 compare points on 20,000 random cycles
   rather than on a proof. Our own equivalence proofs cover both levels in full.
 - On the broken netlists of their self-test, the equivalence steps of both levels' RTL and of the tile's
@@ -76,9 +77,10 @@ misses and weaknesses:
 - The fast-corner views read both of the kit's fast RVT simple-gate libraries, so their delays come from
   the later file, while the flow's hold repair uses the earlier one.
 - Lock at AM_PERIOD 1,024 is tested in its best case (about 70,000 cycles), not its worst (about 139,000).
-- make signoff's steps were run separately in one fresh clone, the tile's whole run at commit 7f9db60 and
-  the top's and our own checks at commit f4495aa, on the layout that commit 0bd9b67 built there; the
-  commits between them changed no input of the layout or of the tile's checks.
+- make signoff ran as one invocation from a fresh clone (run signoff-run6) and failed: the top's whole
+  run was killed (see Status), and with no top report the summed-drop check could not read the top's
+  figure and failed, as it must. Its other own checks passed: SLVT share, pass-through, stage slack
+  (least +14.1 ps, root flags), flat timing, scan shift, four-state, equivalence, floorplan (21 of 21).
 
 ## Building
 
