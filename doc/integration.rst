@@ -170,8 +170,8 @@ floorplan, pins and bumps as run final-layout, and its power counts each tile at
 tile's own run. Run tile-signoff3 was a whole sign-off of an earlier layout of the tile at its present
 outline. It failed its clocks check (clock slew 96.8 ps at TT against the 60 ps limit), and the tile
 was changed afterwards. On the final layout the tile reads 23.74 mW and a drop of 0.285% VDD and
-0.278% VSS (run signoff-run6), and the top's drop check passed there, with its figure lost (see What is
-not signed off). The power includes the SRAMs at what their model states,
+0.278% VSS (run signoff-run6), and the top 1.052% VDD and 1.236% VSS (run signoff-run6-ir), 1.336% and
+1.514% summed. The power includes the SRAMs at what their model states,
 which is an estimate, and the requirement's drop budget assumes 3 mW for each SRAM.
 
 The drop the chip may add. The requirement allows 3% per rail, shared as 1% in the tile and 2% at the
@@ -315,7 +315,7 @@ sign-off times the top with the tile's timing model. On the final layout it give
 Figures not yet measured
 ------------------------
 
-The flow's clock arrivals at TT and FF have not been taken, and the top's power and drop figures rest
-on the earlier routing of run top-ir6, since the figures of the top's whole run were lost with it. What the requirement and the interface fix stays as it is: the edge and layer of each
+The flow's clock arrivals at TT and FF have not been taken, and the top's power figure rests on the
+earlier routing of run top-ir6, since the figures of the top's whole run were lost with it. What the requirement and the interface fix stays as it is: the edge and layer of each
 pin, the pass-through alignment, the supply pins on M9, the bump pitch and size, the clocks, the port
 budgets and the reset and programming sequences.

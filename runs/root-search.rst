@@ -188,3 +188,11 @@ The invocation ended ``make signoff: missed signoff-rx_cluster own-checks, 5 pas
 The checks that the whole run had not finished were then run on the same build with ``--only`` (run
 signoff-run6-rest: clocks, sdc, constrained, exceptions, routing, lvs, macros, levels, goals, faults),
 and the drop again on its own (run signoff-run6-ir), each alone in memory but for the other.
+
+Run signoff-run6-ir passed (``PASS ir 2 of 2 items passed, 2323 s``): 1.052% VDD and 1.236% VSS at the
+top. With the tile's figures of run signoff-run6, our summed drop passes:
+
+::
+
+    PASS VDD 1.336% (dec_tile 0.285% + rx_cluster 1.052%)
+    PASS VSS 1.514% (dec_tile 0.278% + rx_cluster 1.236%)

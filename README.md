@@ -47,8 +47,8 @@ cluster, section "RTL freeze"). signoff/pending is empty.
 | outline | 2:1, long edges north and south | 657.072 x 328.590 um | signoff-run6 |
 | SLVT share | at most 28% | 0% at both levels | signoff-run6 (own SLVT check) |
 | scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | signoff-run6 (own floorplan check) |
-| power | (none stated) | tile 23.74 mW; top see runs/root-search.rst | signoff-run6, signoff-run6-ir |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top passed in the whole run (its figure was lost with it) | signoff-run6, signoff-run6-ir |
+| power | (none stated) | tile 23.74 mW; top 337.07 mW with its tiles on an earlier routing of the same floorplan | signoff-run6, top-ir6 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top 1.052% VDD, 1.236% VSS; summed 1.336% and 1.514% (own sum, pass) | signoff-run6, signoff-run6-ir |
 | coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top passes | signoff-run6 |
 | mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run6 |
 | crossings | synchronizers feed only their second stage | both levels pass | signoff-run6 |
