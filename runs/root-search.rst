@@ -196,3 +196,7 @@ top. With the tile's figures of run signoff-run6, our summed drop passes:
 
     PASS VDD 1.336% (dec_tile 0.285% + rx_cluster 1.052%)
     PASS VSS 1.514% (dec_tile 0.278% + rx_cluster 1.236%)
+
+Run signoff-run6-rest passed lvs (``PASS lvs 7 of 7 items passed, 1594 s``). Its clocks, sdc,
+constrained, exceptions, routing, macros, levels, goals and faults checks had not ended after 80
+minutes when the work was landed, and were stopped with it: they are not judged on this layout.

@@ -26,7 +26,8 @@ then ended by the kernel when the machine ran out of memory, during its timing a
 was started alongside it. It wrote no report.json and no verdict. The checks that it had not finished
 (clocks, sdc, constrained, exceptions, routing, lvs, macros, levels, goals, faults) and the drop were run
 again on the same layout with `--only` (runs signoff-run6-rest and signoff-run6-ir); such runs are no
-sign-off. Their outcome is in the table and in runs/root-search.rst. A whole top run takes about 75
+sign-off. The drop and lvs passed there; clocks, sdc, constrained, exceptions, routing, macros,
+levels, goals and faults had not ended when this work was landed, and are not judged on this layout. A whole top run takes about 75
 minutes of checks on this machine plus its timing audit, and needs most of its 48 GB: it must run
 alone. The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um (Plan of the receive
 cluster, section "RTL freeze"). signoff/pending is empty.
@@ -73,6 +74,11 @@ misses and weaknesses:
 - On the broken netlists of their self-test, the equivalence steps of both levels' RTL and of the tile's
   routed netlist end with no verdict within their budgets (exit 2) rather than a found difference; that
   is not a pass, and the self-test takes it as the miss it is.
+- The top's power on the final layout is not measured; 337.07 mW comes from an earlier routing of the
+  same floorplan (run top-ir6).
+- The lane counters take their reset one cycle late, through a local register, so an event in the
+  first cycle after the reset ends would be dropped. The event sources are in reset then too, so no
+  count is lost by reasoning, but the top bench does not test it (found by the counters' unit bench).
 - The SRAM's power is only what its Liberty states, so the top's power and drop are estimates there.
 - The fast-corner views read both of the kit's fast RVT simple-gate libraries, so their delays come from
   the later file, while the flow's hold repair uses the earlier one.
