@@ -2,6 +2,11 @@
 include = ["signoff/rx_cluster.limits.toml", "build/rx_cluster/power_sources.toml"]
 design = "designs/rx_cluster.json"
 
+# Each mode's timing audit of the top is one single-threaded timer session of about an hour on this
+# machine (function mode 59 minutes in run signoff-run8, shift mode over the 60 minutes that the default
+# allowed), so every time-out is taken eight times over.
+patience = 8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_cluster/func.sdc"]
