@@ -155,33 +155,27 @@ rail (the list is written by the power grid stage to build/rx_cluster/power_sour
 =============================================  ====================  ===============================
 figure                                         value                 run
 =============================================  ====================  ===============================
-power, workload at TT, 0.711 ns                337.07 mW             top-ir6
-current per rail                               482 mA                top-ir6, at 0.7 V
-mean current per pad, either rail              3.8 mA                top-ir6, 128 pads a rail
-power of one tile                              23.73 mW              tile-signoff3
-static drop in the tile, VDD and VSS           0.399%, 0.269%        tile-signoff3
-static drop at the top, VDD and VSS            1.051%, 1.234%        top-ir6
-sum of both levels, VDD and VSS                1.450%, 1.503%        own sum, tile-signoff3 and
-                                                                     top-ir6
+power, workload at TT, 0.711 ns                334.06 mW             signoff-run8
+current per rail                               477 mA                signoff-run8, at 0.7 V
+mean current per pad, either rail              3.7 mA                signoff-run8, 128 pads a rail
+power of one tile                              23.74 mW              signoff-run8
+static drop in the tile, VDD and VSS           0.285%, 0.278%        signoff-run8
+static drop at the top, VDD and VSS            1.052%, 1.236%        signoff-run8
+sum of both levels, VDD and VSS                1.336%, 1.514%        own sum, signoff-run8
 =============================================  ====================  ===============================
 
-Run top-ir6 ran only sign-off's power and drop checks, on an earlier route of the top with the same
-floorplan, pins and bumps as run final-layout, and its power counts each tile at the 23.73 mW of the
-tile's own run. Run tile-signoff3 was a whole sign-off of an earlier layout of the tile at its present
-outline. It failed its clocks check (clock slew 96.8 ps at TT against the 60 ps limit), and the tile
-was changed afterwards. On the final layout the tile reads 23.74 mW and a drop of 0.285% VDD and
-0.278% VSS (run signoff-run6), and the top 1.052% VDD and 1.236% VSS (run signoff-run6-ir), 1.336% and
-1.514% summed. The power includes the SRAMs at what their model states,
-which is an estimate, and the requirement's drop budget assumes 3 mW for each SRAM.
+These figures come from the whole sign-off runs of the final layout (run signoff-run8), whose power and
+drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own
+run. The power includes the SRAMs at what their model states, which is an estimate, and the
+requirement's drop budget assumes 3 mW for each SRAM.
 
 The drop the chip may add. The requirement allows 3% per rail, shared as 1% in the tile and 2% at the
 top, with ideal supplies at the bumps. The analysis above therefore stops at the bumps, and any drop of
-the switch die's network up to the bumps comes on top. With the tile's drop from run tile-signoff3 and
-the top's from run top-ir6 added, 1.550% (10.9 mV) is left on VDD and 1.497% (10.5 mV) on VSS, and that
-is the most the chip's bump network may add if the 3% is to hold at the macro's cells. The top's figure
-is read at the nodes where the analysis draws each tile's current from one point on its straps, and
-the worst of them lie in the tiles of lanes 2 (VDD) and 1 (VSS). Only the summed figure has been
-checked against the 3%.
+the switch die's network up to the bumps comes on top. With both levels' drop added, 1.664% (11.6 mV)
+is left on VDD and 1.486% (10.4 mV) on VSS, and that is the most the chip's bump network may add if
+the 3% is to hold at the macro's cells. The top's figure is read at the nodes where the analysis draws
+each tile's current from one point on its straps. Only the summed figure has been checked against the
+3%.
 
 Clocks and port budgets
 -----------------------
@@ -299,23 +293,25 @@ What rests on estimates
 - The power and the drop come from a simulated workload without cell delays, so glitch power is left
   out, and from the extraction of the kit's one set of rules at every corner.
 - Sign-off's DRC runs its deck on a share of the windows: 436 of the top's 2,178 and 36 of the tile's
-  147 in run signoff-run6.
+  147 in run signoff-run8.
 
 What is not signed off
 ----------------------
 
-The tile gives SIGNOFF PASS in a whole run of the final layout (signoff-run6: setup +15.1 ps, hold
-+6.2 ps). The macro is not signed off: the top's whole run of the same build passed 20 checks, setup
-+11.3 ps and hold +5.9 ps among them, and was killed for lack of memory before its verdict. Its
-remaining checks were run with ``--only``, which is no sign-off (runs signoff-run6-rest and
-signoff-run6-ir, in the table of runs). Flat timing across both levels is our own check only, since
-sign-off times the top with the tile's timing model. On the final layout it gives setup +9.1 ps and hold
-+9.3 ps in function mode, and +230.4 ps and +11.8 ps in shift mode.
+The tile gives SIGNOFF PASS in a whole run of the final layout (signoff-run8: setup +15.1 ps, hold
++6.2 ps). The macro is not signed off: the top's whole run of the same build (signoff-run8) ended SIGNOFF
+FAIL. It passed 24 checks, setup +11.3 ps and hold +5.9 ps among them, and failed routing with 14
+end-of-line markers on M5 at the tile pin in_data[31] of seven tiles, where the tile's abstract continues
+the pin with a 0.035 um obstruction; clocks, sdc, constrained and exceptions ended in a time-out of the
+shift mode's timing audit and are not judged on this layout. A chip team that reads the tile's abstract
+should expect the same markers at that pin until the abstract is corrected. Flat timing across both
+levels is our own check only, since sign-off times the top with the tile's timing model. On the final
+layout it gives setup +9.1 ps and hold +9.3 ps in function mode, and +230.4 ps and +11.8 ps in shift
+mode (run signoff-run6).
 
 Figures not yet measured
 ------------------------
 
-The flow's clock arrivals at TT and FF have not been taken, and the top's power figure rests on the
-earlier routing of run top-ir6, since the figures of the top's whole run were lost with it. What the requirement and the interface fix stays as it is: the edge and layer of each
+The flow's clock arrivals at TT and FF have not been taken. What the requirement and the interface fix stays as it is: the edge and layer of each
 pin, the pass-through alignment, the supply pins on M9, the bump pitch and size, the clocks, the port
 budgets and the reset and programming sequences.

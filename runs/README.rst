@@ -45,6 +45,9 @@ signoff-run6                15d65de   dec_tile    sign-off    +15.1     0       
 signoff-run6                15d65de   rx_cluster  sign-off    +11.3     0         +5.9      0      0       n/a
 signoff-run6-rest           15d65de   rx_cluster  sign-off    n/a       n/a       n/a       n/a    n/a     n/a
 signoff-run6-ir             15d65de   rx_cluster  sign-off    n/a       n/a       n/a       n/a    n/a     n/a
+signoff-run7                80352ee   both        sign-off    (ended by a stop of the machine; nothing kept)
+signoff-run8                80352ee   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
+signoff-run8                80352ee   rx_cluster  sign-off    +11.3     0         +5.9      0      14      11,998
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst. Run tile-root-flat
@@ -53,5 +56,8 @@ on builds of the working tree around the commit named (top-newsize1 with the til
 the east edge, top-t1 and top-ir6 with the top's ECO hold margin at 8 ps); runs/root-search.rst says
 which. Run signoff-run6 is one `make signoff` from a fresh clone; its top run was killed before its verdict
 (runs/root-search.rst), and signoff-run6-rest and signoff-run6-ir ran the checks that it had not
-finished, and the drop, with `--only` on the same build. runs/signoff.csv holds the figures of the last
-recorded sign-off runs, written by the sign-off command.
+finished, and the drop, with `--only` on the same build. Run signoff-run8 is one `make signoff` from a fresh clone that
+ran to its end: tile SIGNOFF PASS, top SIGNOFF FAIL on routing (14 markers, the DRC column) and on four
+checks whose timing audit timed out (runs/root-search.rst, section "The whole top run, alone on the
+machine"). runs/signoff.csv holds the figures of the last recorded sign-off runs (signoff-run8), written
+by the sign-off command.
