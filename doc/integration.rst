@@ -307,7 +307,7 @@ shift mode's timing audit and are not judged on this layout. A chip team that re
 should expect the same markers at that pin until the abstract is corrected. Flat timing across both
 levels is our own check only, since sign-off times the top with the tile's timing model. On the final
 layout it gives setup +9.1 ps and hold +9.3 ps in function mode, and +230.4 ps and +11.8 ps in shift
-mode (run signoff-run6).
+mode (run signoff-run8).
 
 Figures not yet measured
 ------------------------

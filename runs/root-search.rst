@@ -200,3 +200,84 @@ top. With the tile's figures of run signoff-run6, our summed drop passes:
 Run signoff-run6-rest passed lvs (``PASS lvs 7 of 7 items passed, 1594 s``). Its clocks, sdc,
 constrained, exceptions, routing, macros, levels, goals and faults checks had not ended after 80
 minutes when the work was landed, and were stopped with it: they are not judged on this layout.
+
+The whole top run, alone on the machine
+---------------------------------------
+
+Run signoff-run8 is `make signoff` in a fresh clone of commit 80352ee (the commits after 15d65de change
+no input of the layout), with an empty build folder, and nothing else on the machine but one short
+bench probe in its first 21 minutes (below). An earlier invocation of the same commit (signoff-run7)
+was ended with everything on the machine when the machine was stopped, during the tile's run; nothing
+of it was kept. Both levels were rebuilt to GDS in about 13 minutes; the top's slack figures equal those of run
+signoff-run6 (setup +11.3 ps at SS, hold +5.9 ps at FF).
+
+The tile's whole run gave SIGNOFF PASS with the lock compared (26 passed in 882 s; figures as in run
+signoff-run6). The top's whole run passed these checks, in this order:
+
+::
+
+    PASS  lock, size, structure, design, equiv, rtl, crossings           (first 489 s)
+    PASS  bench        16 of 16 items passed, 1574 s
+    PASS  placement, gatesim, coverage                                   2357 s
+    PASS  mutants      2 of 2 items passed, 5393 s   (survivors 6, 13, 18; 92, 109)
+    PASS  lvs          7 of 7 items passed, 5556 s
+    PASS  parasitics, electrical, slack, corners                         6015 s
+    PASS  power        4 of 4 items passed, 6378 s
+    PASS  grid         7 of 7 items passed, 6777 s
+    PASS  drc          3 of 3 items passed, 6873 s   (436 of 2178 windows)
+    PASS  macros       11 of 11 items passed, 10739 s
+    PASS  ir           2 of 2 items passed, 15622 s  (1.052% VDD, 1.236% VSS)
+    FAIL  routing      5 of 6 items passed, 17313 s
+    ERROR clocks, sdc, constrained, exceptions                           14926 s
+    PASS  levels, goals
+    SIGNOFF FAIL rx_cluster (not signed off): 24 passed; failed: routing, clocks, sdc, constrained, exceptions
+
+Setup +11.3 ps at SS and hold +5.9 ps at FF (function mode), power 334.06 mW with each tile at the
+23.74 mW of its own run, coverage 99.7% of lines and 98.7% of branches, mutants 27 of 30 and 18 of 20
+with the survivors of run signoff-run6.
+
+The four ERROR items are one time-out:
+
+::
+
+    error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+    see .../rx_cluster/timing/shift/SS/audit.log
+
+The function mode's audit ran from 22:04 to 23:03 on the machine's clock; the shift mode's started at
+23:18 and was stopped at the 60-minute mark, its table by then as long as the function mode's whole
+one. The top's configuration now sets patience to 8 (commit def3a0f).
+
+The routing check's 14 markers are all of one kind, at the tile pin in_data[31] of lanes 0 and 2 to 7:
+
+::
+
+    Lef58EolKeepOut/M5: inst:lane[0].u_tile and net17258 at 76.704 28.289 um
+    Lef58EolKeepOut/M5: inst:lane[0].u_tile and net17258 at 76.728 28.289 um
+    ...
+    Lef58EolKeepOut/M5: inst:lane[7].u_tile and net20185 at 621.048 28.289 um
+
+The tile's abstract has the pin as ``RECT 43.872 0 43.896 0.192`` on M5 and, among its obstructions,
+``RECT 43.872 0.192 43.896 0.227`` on M5: the tile's own wire, 0.035 um long, that continues the pin.
+The markers' boxes are that obstruction's two long edges. Of the tile's 950 pin shapes, two have an
+obstruction of their layer and width that continues them (in_data[31] and in_data[74], the latter
+1.093 um long, with no marker). The flow's own router check of the final database gave no marker
+(build/rx_cluster/final_drc.rpt). The fix belongs in the views step, which already drops obstructions
+that lie wholly inside a pin of their layer: a pin shape should take in an obstruction of its layer and
+width that continues it. It changes the tile's abstract and needs the top routed again; it is listed in
+signoff/pending until then.
+
+make signoff went on to our own checks, which all passed: SLVT share 0%, pass-through 4 of 4, stage
+slack 16 of 16 (least +14.1 ps, root flags), summed drop (1.336% VDD, 1.514% VSS), flat timing (function
++9.1 ps setup, +9.3 ps hold; shift +230.4 ps, +11.8 ps), scan shift, four-state, equivalence and
+floorplan (21 of 21: 40 chains, longest 917). The invocation ended
+``make signoff: missed signoff-rx_cluster, 6 passed, 1 failed``.
+
+Each mode's timing audit is one timer session on one thread, after the mode's timing reports. The run's
+own process held about 17 GB in every sample taken, and the machine had at least 14 GB free in each.
+
+Bench probe. The top bench's compile by the sign-off's simulator build is the longest step of CI's
+function lane; its largest C++ function is the bench's vector loader, whose constant loops the compiler
+unrolls. A copy of the bench with those 15 loops kept rolled (Verilator's unroll_disable comment) passed
+sign-off's bench check (``--only bench``, 16 of 16, 1,261 s, beside the layout and the tile's run), but
+the time could not be compared with an unchanged bench under the same load, so the change was not
+taken.

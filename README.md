@@ -13,46 +13,55 @@ cluster crosses the macro through two register stages. The register port runs on
 
 The picture shows the routed top (657.1 x 328.6 um): the register strip at the west end, eight decoder
 tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the
-layout of commit 15d65de, built from a fresh clone (run signoff-run6).
+layout of commit 15d65de, built from a fresh clone (run signoff-run6); run signoff-run8 rebuilt the same layout.
 
 ## Status
 
-Not signed off. Both levels were rebuilt from a fresh clone of commit 15d65de by `make signoff` (run
-signoff-run6; the commits after it change no input of the layout). The decoder tile (dec_tile) gives
-SIGNOFF PASS in that invocation's whole recorded run, the lock compared (runs/signoff.csv). The top's
-whole run passed 20 checks (lock, size, structure, design, equiv, rtl, bench, gatesim, coverage,
-placement, crossings, grid, drc, power, mutants, parasitics, electrical, slack, corners and ir) and was
-then ended by the kernel when the machine ran out of memory, during its timing audit, while a CI run
-was started alongside it. It wrote no report.json and no verdict. The checks that it had not finished
-(clocks, sdc, constrained, exceptions, routing, lvs, macros, levels, goals, faults) and the drop were run
-again on the same layout with `--only` (runs signoff-run6-rest and signoff-run6-ir); such runs are no
-sign-off. The drop and lvs passed there; clocks, sdc, constrained, exceptions, routing, macros,
-levels, goals and faults had not ended when this work was landed, and are not judged on this layout. A whole top run takes about 75
-minutes of checks on this machine plus its timing audit, and needs most of its 48 GB: it must run
-alone. The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um (Plan of the receive
-cluster, section "RTL freeze"). signoff/pending is empty.
+Not signed off. Both levels were rebuilt from a fresh clone of commit 80352ee by `make signoff` (run
+signoff-run8, alone on the machine but for a bench probe in its first 21 minutes; the commits after 15d65de
+change no input of the layout). The
+decoder tile (dec_tile) gives SIGNOFF PASS in that invocation's whole recorded run, the lock compared
+(runs/signoff.csv). The top's whole run went to its end this time (17,313 s, 4 h 49 min) and ended
+SIGNOFF FAIL: it passed 24 checks (lock, size, structure, design, equiv, rtl, crossings, bench,
+placement, gatesim, coverage, mutants, lvs, parasitics, electrical, slack, corners, power, grid, drc,
+macros, ir, levels, goals) and failed five:
+
+- routing: 14 end-of-line keep-out markers on M5 (rules/Lef58EolKeepOut/M5), two at the tile pin
+  in_data[31] of each of seven tiles. The tile's abstract continues that pin (M5, 0.024 um wide, up to
+  0.192 um from the edge) with an obstruction of the same width 0.035 um long, so the checker reads the
+  top's wire on the pin and the tile's own continuation of it as two shapes of different nets. The flow's
+  own router check of the same database reports no marker. A fix in the views step (a pin takes over an
+  obstruction of its own layer and width that continues it; one other pin, in_data[74], has such a
+  continuation) changes the tile's abstract, and so needs a new top route; not made yet.
+- clocks, sdc, constrained and exceptions: the shift mode's timing audit ran past the time-out of 60
+  minutes (the function mode's took 59 minutes), and each ended in ERROR. The top's configuration now
+  takes every time-out eight times over (commit def3a0f); no run has been made with it.
+
+The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um (Plan of the receive cluster,
+section "RTL freeze"). signoff/pending lists the routing miss, which is no tool fault; it has no 'tool:'
+row.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +15.1 ps, top +11.3 ps (sign-off's slack check, both passed) | signoff-run6 |
-| hold at FF | 0 | tile +6.2 ps, top +5.9 ps (sign-off's slack check, both passed) | signoff-run6 |
-| flat timing across the levels | setup and hold met | function mode +9.1 / +9.3 ps, shift +230.4 / +11.8 ps | signoff-run6 (own flat timing) |
-| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | signoff-run6 |
-| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | signoff-run6 |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | signoff-run6 |
-| cycles per codeword | 68 | 68 (bench figure) | signoff-run6 |
+| core clock, setup at SS | 711 ps | tile +15.1 ps, top +11.3 ps (sign-off's slack check, both passed) | signoff-run8 |
+| hold at FF | 0 | tile +6.2 ps, top +5.9 ps (sign-off's slack check, both passed) | signoff-run8 |
+| flat timing across the levels | setup and hold met | function mode +9.1 / +9.3 ps, shift +230.4 / +11.8 ps | signoff-run8 (own flat timing) |
+| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | signoff-run8 |
+| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | signoff-run8 |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | signoff-run8 |
+| cycles per codeword | 68 | 68 (bench figure) | signoff-run8 |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (665,288 synthesized cells) | Plan, section "Size and lane count" |
-| tile cells | at most 86,000 synthesized | 76,772 | signoff-run6 |
+| tile cells | at most 86,000 synthesized | 76,772 | signoff-run8 |
 | tile utilization at start | 66% | 66.0% | final-layout (own floorplan check) |
-| channels between tiles | at most 12 um | 10.260 um | signoff-run6 (own floorplan check) |
-| outline | 2:1, long edges north and south | 657.072 x 328.590 um | signoff-run6 |
-| SLVT share | at most 28% | 0% at both levels | signoff-run6 (own SLVT check) |
-| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | signoff-run6 (own floorplan check) |
-| power | (none stated) | tile 23.74 mW; top 337.07 mW with its tiles on an earlier routing of the same floorplan | signoff-run6, top-ir6 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top 1.052% VDD, 1.236% VSS; summed 1.336% and 1.514% (own sum, pass) | signoff-run6, signoff-run6-ir |
-| coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top passes | signoff-run6 |
-| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run6 |
-| crossings | synchronizers feed only their second stage | both levels pass | signoff-run6 |
+| channels between tiles | at most 12 um | 10.260 um | signoff-run8 (own floorplan check) |
+| outline | 2:1, long edges north and south | 657.072 x 328.590 um | signoff-run8 |
+| SLVT share | at most 28% | 0% at both levels | signoff-run8 (own SLVT check) |
+| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | signoff-run8 (own floorplan check) |
+| power | (none stated) | tile 23.74 mW; top 334.06 mW with its tiles at their own runs' figure | signoff-run8 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top 1.052% VDD, 1.236% VSS; summed 1.336% and 1.514% (own sum, pass) | signoff-run8 |
+| coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top 99.7% lines, 98.7% branches | signoff-run8 |
+| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run8 |
+| crossings | synchronizers feed only their second stage | both levels pass | signoff-run8 |
 
 Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
 misses and weaknesses:
@@ -63,19 +72,20 @@ misses and weaknesses:
   Four other top mutants survive; each changes nothing that a port can see by the reasoning in the
   design review (section "Surviving mutants"), which the checker did not prove.
 - The top's setup margin in the flow's own report after its ECO stage is +9.1 ps (hold +13.7 ps, run
-  signoff-run6); the ECO's hold repair took it from +14.4 ps. Sign-off reads +11.3 ps.
-- CI does not meet its 30-minute aim: on a clean clone of commit 15d65de it passed in 2,693 s (45
-  minutes), most of it in the top's function checks. A measurement with the counter bench added was
-  started and stopped unfinished, to give the sign-off run its memory.
+  signoff-run8); the ECO's hold repair took it from +14.4 ps. Sign-off reads +11.3 ps.
+- CI does not meet its 30-minute aim: on a clean clone of commit 80352ee it passed in 3,086 s (51
+  minutes). The long lane is the top's function checks: the simulator build of the top bench (about 14
+  minutes of C++ compile, the bench's vector loader being its largest function) and then the build of
+  the mutated design for the mutants (about 25 minutes). A copy of the bench with the loader's loops kept
+  rolled passed sign-off's bench check, but its time could not be compared under equal load, so it was
+  not taken (runs/root-search.rst, section "The whole top run, alone on the machine").
 - Sign-off's DRC ran its deck on a sample of windows (the tile's 36 of 147 and the top's 436 of 2,178 in
-  run signoff-run6), and its
+  run signoff-run8), and its
   check of the tile's RTL against its netlist rests 1,545 of 8,615 compare points on 20,000 random cycles
   rather than on a proof. Our own equivalence proofs cover both levels in full.
 - On the broken netlists of their self-test, the equivalence steps of both levels' RTL and of the tile's
   routed netlist end with no verdict within their budgets (exit 2) rather than a found difference; that
   is not a pass, and the self-test takes it as the miss it is.
-- The top's power on the final layout is not measured; 337.07 mW comes from an earlier routing of the
-  same floorplan (run top-ir6).
 - The lane counters take their reset one cycle late, through a local register, so an event in the
   first cycle after the reset ends would be dropped. The event sources are in reset then too, so no
   count is lost by reasoning, but the top bench does not test it (found by the counters' unit bench).
@@ -83,10 +93,11 @@ misses and weaknesses:
 - The fast-corner views read both of the kit's fast RVT simple-gate libraries, so their delays come from
   the later file, while the flow's hold repair uses the earlier one.
 - Lock at AM_PERIOD 1,024 is tested in its best case (about 70,000 cycles), not its worst (about 139,000).
-- make signoff ran as one invocation from a fresh clone (run signoff-run6) and failed: the top's whole
-  run was killed (see Status), and with no top report the summed-drop check could not read the top's
-  figure and failed, as it must. Its other own checks passed: SLVT share, pass-through, stage slack
-  (least +14.1 ps, root flags), flat timing, scan shift, four-state, equivalence, floorplan (21 of 21).
+- make signoff ran as one invocation from a fresh clone (run signoff-run8) and failed, on the top's
+  whole run only (see Status). Its own checks all passed: SLVT share 0%, pass-through 4 of 4, stage slack 16 of 16 (least +14.1 ps,
+  root flags), summed drop (1.336% VDD, 1.514% VSS), flat timing (function +9.1 / +9.3 ps, shift
+  +230.4 / +11.8 ps), scan shift, four-state, equivalence and floorplan (21 of 21). It ended
+  `make signoff: missed signoff-rx_cluster, 6 passed, 1 failed`.
 
 ## Building
 
