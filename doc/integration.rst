@@ -56,12 +56,13 @@ Outline
 
 Figures taken from a layout name the run they come from, as listed in the table of runs (Runs). The
 floorplan, pins and bumps are those of run final-layout, the flow of commit 0bd9b67 built from a fresh
-clone, with the tile enlarged for the root search. The current layout (commit fe2af13) keeps them and
+clone, with the tile enlarged for the root search. The signed-off layout (commit fe2af13, built again
+from a fresh clone of commit eebb6f7 in run signoff-run12) keeps them and
 the tile's outline; since then the top's register chain was ordered again (commit 15d65de), six tile
 pins took in their own in-line metal (commit 62f8f89), and the top's test-port trees were repaired with
 the ports free (commit fe2af13). The Plan of the
-receive cluster derives its outline in the section "Floorplan". The tile is signed off, the top is not
-(see What is not signed off).
+receive cluster derives its outline in the section "Floorplan". Both levels are signed off (see What is
+not signed off for what sign-off does not cover).
 
 =========================================  ========================  =================
 figure                                     value                     run
@@ -164,24 +165,24 @@ rail (the list is written by the power grid stage to build/rx_cluster/power_sour
 =============================================  ====================  ===============================
 figure                                         value                 run
 =============================================  ====================  ===============================
-power, workload at TT, 0.711 ns                334.06 mW             signoff-run8
-current per rail                               477 mA                signoff-run8, at 0.7 V
-mean current per pad, either rail              3.7 mA                signoff-run8, 128 pads a rail
-power of one tile                              23.74 mW              signoff-run8
-static drop in the tile, VDD and VSS           0.285%, 0.278%        signoff-run8
-static drop at the top, VDD and VSS            1.052%, 1.236%        signoff-run8
-sum of both levels, VDD and VSS                1.336%, 1.514%        own sum, signoff-run8
+power, workload at TT, 0.711 ns                334.99 mW             signoff-run12
+current per rail                               479 mA                signoff-run12, at 0.7 V
+mean current per pad, either rail              3.7 mA                signoff-run12, 128 pads a rail
+power of one tile                              23.74 mW              signoff-run12
+static drop in the tile, VDD and VSS           0.285%, 0.278%        signoff-run12
+static drop at the top, VDD and VSS            1.051%, 1.234%        signoff-run12
+sum of both levels, VDD and VSS                1.336%, 1.513%        own sum, signoff-run12
 =============================================  ====================  ===============================
 
-These figures come from the whole sign-off runs of the final layout (run signoff-run8), whose power and
-drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own
+These figures come from the whole sign-off runs of the signed-off layout (run signoff-run12), whose
+power and drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own
 run. The power includes the SRAMs at what their model states, which is an estimate, and the
 requirement's drop budget assumes 3 mW for each SRAM.
 
 The drop the chip may add. The requirement allows 3% per rail, shared as 1% in the tile and 2% at the
 top, with ideal supplies at the bumps. The analysis above therefore stops at the bumps, and any drop of
 the switch die's network up to the bumps comes on top. With both levels' drop added, 1.664% (11.6 mV)
-is left on VDD and 1.486% (10.4 mV) on VSS, and that is the most the chip's bump network may add if
+is left on VDD and 1.487% (10.4 mV) on VSS, and that is the most the chip's bump network may add if
 the 3% is to hold at the macro's cells. The top's figure is read at the nodes where the analysis draws
 each tile's current from one point on its straps. Only the summed figure has been checked against the
 3%.
@@ -302,19 +303,23 @@ What rests on estimates
 - The power and the drop come from a simulated workload without cell delays, so glitch power is left
   out, and from the extraction of the kit's one set of rules at every corner.
 - Sign-off's DRC runs its deck on a share of the windows: 436 of the top's 2,178 and 36 of the tile's
-  147 in run signoff-run8.
+  147 in run signoff-run12.
 
 What is not signed off
 ----------------------
 
-The tile gives SIGNOFF PASS in a whole run of its final layout (signoff-run11, commit 62f8f89: setup
-+15.1 ps, hold +6.2 ps). The macro is not signed off: its current layout (commit fe2af13) has had no
-whole sign-off run. Its last whole run, of the layout of commit 62f8f89 (signoff-run11), passed 27
-checks and failed electrical at one lane's test_mode net, which commit fe2af13 repairs; on the current
-layout sign-off's lvs, electrical, slack (setup +19.2 ps, hold +4.5 ps), corners and drc passed in
-partial runs (top-slew1, top-slew2), and routing, ir, power and the timing audits were not run. Flat timing across both levels is our own check only, since sign-off times
-the top with the tile's timing model. On the current layout it gives setup +14.1 ps and hold +8.9 ps
-in function mode, and +341.8 ps and +11.4 ps in shift mode (run top-slew1).
+Both levels give SIGNOFF PASS in one `make signoff` from a fresh clone of commit eebb6f7 (run
+signoff-run12): the tile with 26 checks passed (setup +15.1 ps, hold +6.2 ps), the macro with 29
+(setup +19.2 ps at SS, hold +4.5 ps at FF), each with its locked limits compared, and nothing listed as
+pending. What sign-off does not cover here:
+
+- Flat timing across both levels is our own check only, since sign-off times the top with the tile's
+  timing model. It gives setup +14.1 ps and hold +8.9 ps in function mode, and +341.8 ps and +11.4 ps in
+  shift mode (run signoff-run12).
+- The SRAM's inside: no layout, a typical timing view and the power its model states (What rests on
+  estimates).
+- DRC on a sample of windows, and an LVS that traces metal to pins with no device extraction, as the
+  kit has no LVS deck.
 
 Figures not yet measured
 ------------------------

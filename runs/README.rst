@@ -57,6 +57,9 @@ signoff-run11               62f8f89   dec_tile    sign-off    +15.1     0       
 signoff-run11               62f8f89   rx_cluster  sign-off    +8.8      0         +7.0      0      0       12,023
 top-slew1                   fe2af13   rx_cluster  sign-off    n/a       n/a       n/a       n/a    n/a     n/a
 top-slew2                   fe2af13   rx_cluster  sign-off    +19.2     0         +4.5      n/a    0       n/a
+signoff-run12               eebb6f7   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
+signoff-run12               eebb6f7   rx_cluster  sign-off    +19.2     0         +4.5      0      0       12,239
+top-holdgap1                eebb6f7   rx_cluster  routed      +15.0     0         +13.8     0      0       n/a
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst. Run tile-root-flat
@@ -73,5 +76,7 @@ after its lvs had failed; signoff-run11 is both levels' whole recorded runs of c
 hand in make signoff's order, in a clone whose tile stages up to the ECO came from signoff-run10's build
 (top SIGNOFF FAIL on electrical, and on the pending row that nothing failed under); tile-pins1, top-pins1,
 top-slew1 and top-slew2 are `--only` runs (runs/root-search.rst, section "The tile's pins over its own
-metal"). runs/signoff.csv holds the figures of the last recorded sign-off runs (signoff-run11), written
-by the sign-off command.
+metal"). Run signoff-run12 is one `make signoff` from a fresh clone of commit eebb6f7 that ran to its
+end: SIGNOFF PASS at both levels and all of our own checks passed; top-holdgap1 is a query of the flow's
+timer on its build (runs/root-search.rst, section "Signed off from a fresh clone"). runs/signoff.csv
+holds the figures of the last recorded sign-off runs (signoff-run12), written by the sign-off command.

@@ -387,3 +387,62 @@ electrical passed (13 of 13, 1,961 s); it ran beside the whole top run of signof
 (`--only slack,corners,drc`, beside the same run) passed all three: setup +19.2 ps at SS and hold
 +4.5 ps at FF (the least slacks in sign-off's slack reports, and its figures line), drc on 436 of
 2,178 windows. Routing, ir, power and the timing audits have not been run on this layout.
+
+Signed off from a fresh clone
+-----------------------------
+
+Run signoff-run12 is `make signoff` in a fresh clone of commit eebb6f7 (whose layout inputs are those
+of commit fe2af13) with an empty build folder, alone on the machine but for one query of the flow's
+timer and two reads of the parasitics files after the top's slack check had passed (below). It ran from 09:21 to 12:33 UTC, 3 h 12 min in all:
+both levels rebuilt to GDS (the tile's stages 176 s, the top's 261 s), the tile's whole recorded run
+(605 s), the top's (9,693 s), and our own checks. The flow's figures equal those of the build of run
+top-slew1: top routed setup +17.3 ps, hold +3.4 ps, after the ECO +15.0 / +13.8 ps (1,251 cells added,
+5,588 resized), the scan enable's tree 2,380 buffers, test_mode's 63.
+
+The tile gave SIGNOFF PASS (26 passed, the lock compared): setup +15.1 ps at SS, hold +6.2 ps at FF,
+power 23.74 mW, drop 0.285% on VDD and 0.278% on VSS, drc on 36 of 147 windows. The top gave:
+
+::
+
+    PASS  lock, size, structure, design, equiv, rtl                          (first 195 s)
+    PASS  placement    4 of 4 items passed, 1094 s
+    PASS  bench        16 of 16 items passed, 1145 s
+    PASS  crossings, gatesim, grid, coverage                                 1526 s
+    PASS  lvs          7 of 7 items passed, 2391 s
+    PASS  macros       11 of 11 items passed, 2985 s
+    PASS  mutants      2 of 2 items passed, 3410 s   (survivors 6, 13, 18; 92, 109)
+    PASS  drc          3 of 3 items passed, 3856 s   (436 of 2178 windows)
+    PASS  parasitics, electrical, slack, corners                             4059 s
+    PASS  exceptions, clocks, constrained, sdc                               8168 s
+    PASS  power        4 of 4 items passed, 8409 s
+    PASS  ir           2 of 2 items passed, 9172 s   (1.051% VDD, 1.234% VSS)
+    PASS  routing      6 of 6 items passed, 9693 s
+    PASS  levels, goals
+    SIGNOFF PASS rx_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +19.2 ps at SS and hold +4.5 ps at FF (function and shift mode alike at FF), power 334.99 mW
+with each tile at the 23.74 mW of its own run, coverage 99.7% of lines and 98.7% of branches, mutants
+27 of 30 and 18 of 20 with the survivors of the earlier runs. make signoff's own checks all passed
+(7 of 7): SLVT share 0%, pass-through 4 of 4, tile stage slack 16 of 16 (least +14.1 ps, root flags),
+summed drop 1.336% VDD and 1.513% VSS, flat timing (function +14.1 / +8.9 ps, shift +341.8 /
++11.4 ps), scan shift 46 of 46, four-state 22 of 22, the four equivalence proofs, and the floorplan
+targets of both levels (11 and 21). signoff/pending was empty, so nothing was excused.
+
+Where the top's least hold comes from. Sign-off's least hold at FF (+4.5 ps) is about 9 ps below the
+flow's after its ECO (+13.8 ps). The path is a scan path of lane 6 that function mode times too
+(lane[6].u_front.rx_data_q[78] to the SI pin of lane[6].u_front.reset_local_n). The flow's timer, run on
+this build's database and SPEF with both corners loaded as the report stage loads them, reads the same
+path at +14.4 ps. The data arrivals differ by 2 ps; the capture clock is the difference: sign-off has it
+at 342.2 ps, the flow at 330.4 ps, the launch clock 290.3 against 288.1 ps. Most of it (6.6 ps) is in
+one stage of lane 6's gated tree (clkbuf_3_2_0__2910_ with the wire into it), whose driver's net
+sign-off's extraction reads at 33.5 fF and the flow's at 31.2 fF. Over all nets sign-off's extraction
+reads less than the flow's (148.0 against 157.2 pF in all), but not uniformly: over the 1,077 clock
+tree nets above 2 fF sign-off's capacitance is 0.78 to 1.03 times the flow's (10th to 90th
+percentile, median 0.86), so the skew between two branches can come out either way. Both extract with
+the kit's rules; the flow's extractor writes 586,367 coupling capacitors for the top, sign-off's
+870,232. The flow's hold margin of 14 ps at its ECO covered the difference here; a closer figure would
+need sign-off's own extraction in the flow, which was not tried.
+
+The kit's two fast RVT simple-gate libraries (dated 211120 and 250407), of which the tile's fast views
+read both, have identical text once decompressed (compared here with diff), so those views' delays are
+the same whichever of the two stands.

@@ -13,92 +13,78 @@ cluster crosses the macro through two register stages. The register port runs on
 
 The picture shows the routed top (657.1 x 328.6 um): the register strip at the west end, eight decoder
 tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the
-layout of commit fe2af13 (the build of run top-slew1, below).
+build of run signoff-run12 (commit eebb6f7, below).
 
 ## Status
 
-Not signed off. The decoder tile (dec_tile) gives SIGNOFF PASS; the top (rx_cluster) has had no whole
-sign-off run of its current layout (commit fe2af13), and `make signoff` has not yet run as one invocation
-from a fresh clone of it (about 3 hours on this machine: layout 8 minutes and the tile's run 10 in
-signoff-run10, the top's run 2 h 19 min in signoff-run11, our own checks about 20 minutes). The runs of this work, in order (records in
-runs/root-search.rst, section "The tile's pins over its own metal"):
+Signed off. `make signoff` from a fresh clone of commit eebb6f7 with an empty build folder (run
+signoff-run12, 3 h 12 min on this machine) rebuilt both levels to GDS and gave SIGNOFF PASS for the
+decoder tile (dec_tile, 26 checks passed, the lock compared) and for the top (rx_cluster, 29 checks
+passed, the lock compared), with nothing excused: signoff/pending is empty and has no 'tool:' row. Our
+own checks of that build all passed (7 of 7). Commit eebb6f7 changed no input of the layout after
+commit fe2af13, and the figures below come from signoff-run12 unless the row says otherwise (records
+in runs/root-search.rst, section "Signed off from a fresh clone"; the runs before it in the sections
+before that one).
 
-- signoff-run10, `make signoff` in a fresh clone of commit 150da71 with an empty build: tile SIGNOFF PASS
-  (26 passed, the lock compared). The top's whole run passed 25 checks, among them the four timing audits
-  (clocks, sdc, constrained, exceptions) that had timed out before, now with every time-out taken eight
-  times over (the audits took 32 and 31 minutes), and failed lvs: three tile scan pins were open, where
-  the top's wire landed on a part of the tile's abstract pin that the views step had grown over an
-  obstruction with no metal under it (the abstract writer grows shapes before it merges them). The run
-  was stopped during its last check (routing) once the cause was found; make signoff's own checks did
-  not run.
-- Commit 62f8f89 grows a tile pin in the tile's own database, over its net's metal as drawn, so that the
-  tile's DEF, GDS and abstract carry the same pin (six pins grow). Run tile-pins1: lvs, routing and drc of
-  the new tile passed (`--only`).
-- signoff-run11, commit 62f8f89: the whole recorded run of each level, one after the other as make
-  signoff runs them, started by hand in a clone whose build reused the tile's stages up to its ECO from
-  the fresh-clone build of signoff-run10 (the same inputs), with the tile's finish and views and the whole
-  top rebuilt. Tile SIGNOFF PASS (26 passed, the lock compared). The top's whole run (8,363 s) ended SIGNOFF FAIL
-  with 27 checks passed (lvs among them, and the routing rules: no end-of-line marker is left at the
-  tile pins) and two failed: electrical, with lane 0's test_mode net at 352 ps against 309 ps (a
-  HB1xp67 left on the tile pin, since both modes hold test_mode constant and the flow's timer gave the
-  net no slew), and routing's check of the pending list, whose end-of-line row no longer had anything
-  under it. Our own checks of that layout all passed (summed drop 1.346% VDD, 1.513% VSS).
-- Commit fe2af13: the top's route stage repairs slews and loads with scan_en and test_mode free, as
-  sign-off reads them, and keeps both ports' trees as repaired. The flow then reads no slew or load over
-  its limit with both ports free (worst 243.9 ps). Sign-off's `--only` runs on that layout: lvs and
-  electrical passed (top-slew1), slack (setup +19.2 ps, hold +4.5 ps), corners and drc passed
-  (top-slew2); routing, ir, power and the timing audits were not run on it. Our own checks of it pass
-  but the summed drop, which needs a whole top run.
+The layout behind it, in short: the decoder tile's pins grow over their own in-line metal in the tile's
+database (commit 62f8f89), so that its DEF, GDS and abstract carry the same pin, which ended the top's
+end-of-line markers at the tile pins (signoff-run8) and the opens of an abstract-only growth
+(signoff-run10); the top's route stage repairs slews and loads with scan_en and test_mode free, as
+sign-off reads them, and keeps both ports' trees as repaired (commit fe2af13), which ended the slew on
+one lane's test_mode pin (signoff-run11).
 
 The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um (Plan of the receive cluster,
-section "RTL freeze"). signoff/pending is empty: the end-of-line row was removed, since nothing
-fails under it on the grown pins (signoff-run11). It has no 'tool:' row.
+section "RTL freeze").
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +15.1 ps; top +8.8 ps on the layout of 62f8f89, +19.2 ps on the current one (sign-off's slack check, all passed) | signoff-run11; top-slew2 |
-| hold at FF | 0 | tile +6.2 ps; top +7.0 ps on the layout of 62f8f89, +4.5 ps on the current one (sign-off's slack check, all passed) | signoff-run11; top-slew2 |
-| flat timing across the levels | setup and hold met | function mode +14.1 / +8.9 ps, shift +341.8 / +11.4 ps | top-slew1 (own flat timing, current layout) |
-| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | signoff-run11 |
-| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | signoff-run11 |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | signoff-run11 |
-| cycles per codeword | 68 | 68 (bench figure) | signoff-run11 |
+| core clock, setup at SS | 711 ps | tile +15.1 ps; top +19.2 ps (sign-off's slack check, both modes, all corners passed) | signoff-run12 |
+| hold at FF | 0 | tile +6.2 ps; top +4.5 ps (sign-off's slack check, all passed) | signoff-run12 |
+| flat timing across the levels | setup and hold met | function mode +14.1 / +8.9 ps, shift +341.8 / +11.4 ps | signoff-run12 (own flat timing) |
+| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | signoff-run12 |
+| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | signoff-run12 |
+| pass-through latency | exactly 2 cycles | 2 (bench figure) | signoff-run12 |
+| cycles per codeword | 68 | 68 (bench figure) | signoff-run12 |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (665,288 synthesized cells) | Plan, section "Size and lane count" |
-| tile cells | at most 86,000 synthesized | 76,772 | signoff-run11 |
-| tile utilization at start | 66% | 66.0% | top-slew1 (own floorplan check) |
-| channels between tiles | at most 12 um | 10.260 um | top-slew1 (own floorplan check) |
-| outline | 2:1, long edges north and south | 657.072 x 328.590 um | top-slew1 (own floorplan check) |
-| SLVT share | at most 28% | 0% at both levels | top-slew1 (own SLVT check) |
-| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | top-slew1 (own floorplan check) |
-| power | (none stated) | tile 23.74 mW; top 334.03 mW with its tiles at their own runs' figure (layout of 62f8f89) | signoff-run11 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top 1.061% VDD, 1.234% VSS (layout of 62f8f89); summed 1.346% and 1.513% (own sum, pass) | signoff-run11 |
-| coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top 99.7% lines, 98.7% branches | signoff-run11 |
-| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run11 |
-| crossings | synchronizers feed only their second stage | both levels pass | signoff-run11 |
-| electrical (slew, load) | Liberty's and the SDC's limits | tile passes; top fails on the layout of 62f8f89 (3 pins at 352 ps), passes on the current one | signoff-run11; top-slew1 |
-| LVS | every pin on its net | tile passes; top passes on the layouts of 62f8f89 and the current one | signoff-run11; top-slew1 |
+| tile cells | at most 86,000 synthesized | 76,772 | signoff-run12 |
+| tile utilization at start | 66% | 66.0% | signoff-run12 (own floorplan check) |
+| channels between tiles | at most 12 um | 10.260 um | signoff-run12 (own floorplan check) |
+| outline | 2:1, long edges north and south | 657.072 x 328.590 um | signoff-run12 (own floorplan check; sign-off's goals check) |
+| SLVT share | at most 28% | 0% at both levels | signoff-run12 (own SLVT check) |
+| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | signoff-run12 (own floorplan check) |
+| power | (none stated) | tile 23.74 mW; top 334.99 mW with its tiles at their own run's figure | signoff-run12 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top 1.051% VDD, 1.234% VSS; summed 1.336% and 1.513% (own sum, pass) | signoff-run12 |
+| coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top 99.7% lines, 98.7% branches | signoff-run12 |
+| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run12 |
+| crossings | synchronizers feed only their second stage | both levels pass | signoff-run12 |
+| electrical (slew, load) | Liberty's and the SDC's limits | both levels pass | signoff-run12 |
+| LVS | every pin on its net | both levels pass | signoff-run12 |
+| DRC, routing | the kit's deck; router and layout rules | both levels pass (deck on 36 of 147 and 436 of 2,178 windows) | signoff-run12 |
 
-Open items are listed in `signoff/pending`, and the runs behind each figure are in `runs/`. Other known
-misses and weaknesses:
+`signoff/pending` is empty, and the runs behind each figure are in `runs/`. Known misses and weaknesses
+that sign-off does not judge:
 
 - Counter saturation (design review R8) is tested only in a unit bench of the lane counters
   (`make counter-test`, which preloads the counters), not in the top bench, which cannot reach 2**32
   events. One top mutant (a counter bit that needs 131,072 events) survives sign-off's draw.
   Four other top mutants survive; each changes nothing that a port can see by the reasoning in the
   design review (section "Surviving mutants"), which the checker did not prove.
-- On the current layout the flow's own report after the top's ECO stage reads setup +15.0 ps and hold
-  +13.8 ps, while sign-off reads hold +4.5 ps at FF (top-slew2): about 9 ps below the flow's here,
-  against about 3 ps on the earlier layouts; the ECO's 14 ps margin still covers it.
+- The flow's own report after the top's ECO stage reads setup +15.0 ps and hold +13.8 ps, while
+  sign-off reads hold +4.5 ps at FF (signoff-run12): about 9 ps below the flow's, against about 3 ps on
+  earlier layouts. The difference is in one lane's capture clock: the flow's extraction and sign-off's
+  read the clock tree's nets differently (sign-off's 0.78 to 1.03 times the flow's capacitance between
+  the 10th and 90th percentile), so the skew between two branches can come out either way (run
+  top-holdgap1). The ECO's 14 ps hold margin covers it here; the flow does not use sign-off's extraction.
 - The top's electrical repair with the test ports free added about 1,000 buffers to the scan enable's
   nets (2,380 kept in its tree); whether fewer would pass sign-off's slew limits was not studied.
-- CI does not meet its 30-minute aim: on a clean clone of commit 80352ee it passed in 3,086 s (51
-  minutes). The long lane is the top's function checks: the simulator build of the top bench (about 14
+- CI does not meet its 30-minute aim: on a clean clone of commit eebb6f7 it passed in 2,677 s (45
+  minutes), at that commit's landing. The long lane is the top's function checks: the simulator build of the top bench (about 14
   minutes of C++ compile, the bench's vector loader being its largest function) and then the build of
   the mutated design for the mutants (about 25 minutes). A copy of the bench with the loader's loops kept
   rolled passed sign-off's bench check, but its time could not be compared under equal load, so it was
   not taken (runs/root-search.rst, section "The whole top run, alone on the machine").
 - Sign-off's DRC ran its deck on a sample of windows (the tile's 36 of 147 and the top's 436 of 2,178 in
-  runs signoff-run11 and top-slew2), and its
+  run signoff-run12), and its
   check of the tile's RTL against its netlist rests 1,545 of 8,615 compare points on 20,000 random cycles
   rather than on a proof. Our own equivalence proofs cover both levels in full.
 - On the broken netlists of their self-test, the equivalence steps of both levels' RTL and of the tile's
@@ -108,11 +94,10 @@ misses and weaknesses:
   first cycle after the reset ends would be dropped. The event sources are in reset then too, so no
   count is lost by reasoning, but the top bench does not test it (found by the counters' unit bench).
 - The SRAM's power is only what its Liberty states, so the top's power and drop are estimates there.
-- The fast-corner views read both of the kit's fast RVT simple-gate libraries, so their delays come from
-  the later file, while the flow's hold repair uses the earlier one.
+- The tile's fast-corner views read both of the kit's fast RVT simple-gate libraries, where the flow's
+  hold repair and sign-off read the earlier one; the two files' texts are identical, so the delays agree
+  (runs/root-search.rst, section "Signed off from a fresh clone").
 - Lock at AM_PERIOD 1,024 is tested in its best case (about 70,000 cycles), not its worst (about 139,000).
-- make signoff last ran as one invocation from a fresh clone in run signoff-run10 (commit 150da71),
-  stopped in the top's run (see Status); no such invocation of the current commit has been made.
 
 ## Building
 
