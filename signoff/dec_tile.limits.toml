@@ -23,3 +23,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at RTL freeze: the tile's cells at 66% starting utilization (67.5 x 201.96 um)
+[[goal]]
+figure = "die_area_um2"
+max = 13633

@@ -96,3 +96,9 @@ min = 2
 [[goal]]
 figure = "bench_max_pass_latency_cycles"
 max = 2
+
+# Outline at RTL freeze: 2:1, from the tiles' 66% starting utilization, the bands beside the tile row
+# and channels of at most 12 um (657.072 x 328.590 um)
+[[goal]]
+figure = "die_area_um2"
+max = 215908
