@@ -83,3 +83,11 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register of the map has fields in bits 31 to 16; the port keeps the bus width of the switch's register network"
+
+# Bit 17 of the corrected-codeword counter stuck at 0 (mutant 18 of run signoff-run12). The top's bench
+# would need 131,072 codewords to reach that bit, so the unit bench, which preloads the counters, has
+# to catch it.
+[[fault]]
+patch = "tests/faults/counter_bit17_stuck.patch"
+command = "make counter-test"
+says = "FAIL lane_counters_tb"
