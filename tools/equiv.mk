@@ -62,8 +62,33 @@ define equiv_run
 		cat time.txt >> $(abspath $(EQUIV))/runtimes.txt; grep -h Verdict eqcheck.out || tail -5 eqcheck.out
 endef
 
+# $(call equiv_break,LEVEL,CASE): both steps on the netlists broken at CASE (port or deep)
+define equiv_break
+	mkdir -p $(EQUIV)/selftest/$(2)
+	tclsh tools/equiv/break_gate.tcl $($(1)_STITCHED) $(EQUIV)/selftest/$(2)/$(1)_stitched.v $(2) -skip scan_out
+	tclsh tools/equiv/break_gate.tcl $($(1)_FINAL) $(EQUIV)/selftest/$(2)/$(1)_final.v $(2) -skip scan_out
+	$(call equiv_rtl,$(1),$(EQUIV)/selftest/$(2)/$(1)/rtl,$(EQUIV)/selftest/$(2)/$(1)_stitched.v)
+	$(call equiv_run,$(EQUIV)/selftest/$(2)/$(1)/rtl,$(1) rtl selftest $(2))
+	$(call equiv_layout,$(1),$(EQUIV)/selftest/$(2)/$(1)/layout,$(EQUIV)/selftest/$(2)/$(1)_final.v)
+	$(call equiv_run,$(EQUIV)/selftest/$(2)/$(1)/layout,$(1) layout selftest $(2))
+endef
+
+# $(call equiv_judge,LEVEL,CASE): one line per step into selftest/results.txt; only exit 1 is a catch
+define equiv_judge
+	@failed=0; for step in rtl layout; do \
+	  status=$$(cat $(EQUIV)/selftest/$(2)/$(1)/$$step/status.txt 2>/dev/null); \
+	  case "$$status" in \
+	    1) line="PASS" ;; \
+	    2) line="MISS, no verdict within the budget"; failed=1 ;; \
+	    0) line="FAIL, the broken netlist passed"; failed=1 ;; \
+	    *) line="FAIL, the job broke (exit $$status)"; failed=1 ;; \
+	  esac; \
+	  echo "$(1) $$step selftest $(2): $$line" | tee -a $(EQUIV)/selftest/results.txt; \
+	done; exit $$failed
+endef
+
 define equiv_level
-.PHONY: equiv-$(1) equiv-$(1)-rtl equiv-$(1)-layout equiv-selftest-$(1)
+.PHONY: equiv-$(1) equiv-$(1)-rtl equiv-$(1)-layout equiv-selftest-$(1) equiv-selftest-deep-$(1)
 equiv-$(1): equiv-$(1)-rtl equiv-$(1)-layout
 
 # Only exit 0 passes: 1 is a difference, and 2 is a search that ran out of budget
@@ -80,26 +105,24 @@ equiv-$(1)-layout: $$($(1)_STITCHED) $$($(1)_FINAL)
 	$$(call equiv_run,$(EQUIV)/$(1)/layout,$(1) layout)
 	test "$$$$(cat $(EQUIV)/$(1)/layout/status.txt)" = 0
 
-# Self-test: each step must not pass when one AND of its netlist is made an OR. Exit 1 is the
-# difference found; 2 is no verdict within the budget, which the RTL steps of both levels and the
-# tile's routed step give on the broken netlists since the root search came in. Neither passes, so
-# both are taken, and 3 and above mean a broken job. The tile's routed step compares with registers
-# free (mode settled), since the paired mode stopped at the 118 copies of the tile's clock gate with no
-# verdict.
+# Self-test, two cases on each level. In the port case the buffer that drives the first output port
+# becomes an inverter, and each step must end with the difference found (exit 1). The deep case makes
+# the first AND of the netlist an OR. The RTL steps of both levels and the tile's routed step end there
+# with no verdict within their budgets (exit 2) since the root search came in, which is recorded as a
+# miss, so that case stays out of CI. The tile's routed step compares with registers free (mode
+# settled), since the paired mode stopped at the 118 copies of the tile's clock gate with no verdict.
 equiv-selftest-$(1): $$($(1)_STITCHED) $$($(1)_FINAL) $(BUILD)/$(1)/synth.v
-	mkdir -p $(EQUIV)/selftest
-	tclsh tools/equiv/break_gate.tcl $$($(1)_STITCHED) $(EQUIV)/selftest/$(1)_stitched.v
-	tclsh tools/equiv/break_gate.tcl $$($(1)_FINAL) $(EQUIV)/selftest/$(1)_final.v
-	$$(call equiv_rtl,$(1),$(EQUIV)/selftest/$(1)/rtl,$(EQUIV)/selftest/$(1)_stitched.v)
-	$$(call equiv_run,$(EQUIV)/selftest/$(1)/rtl,$(1) rtl selftest)
-	$$(call equiv_layout,$(1),$(EQUIV)/selftest/$(1)/layout,$(EQUIV)/selftest/$(1)_final.v)
-	$$(call equiv_run,$(EQUIV)/selftest/$(1)/layout,$(1) layout selftest)
-	grep -qx '[12]' $(EQUIV)/selftest/$(1)/rtl/status.txt
-	grep -qx '[12]' $(EQUIV)/selftest/$(1)/layout/status.txt
+	$$(call equiv_break,$(1),port)
+	$$(call equiv_judge,$(1),port)
+
+equiv-selftest-deep-$(1): $$($(1)_STITCHED) $$($(1)_FINAL) $(BUILD)/$(1)/synth.v
+	$$(call equiv_break,$(1),deep)
+	$$(call equiv_judge,$(1),deep)
 endef
 $(eval $(call equiv_level,dec_tile))
 $(eval $(call equiv_level,rx_cluster))
 
-.PHONY: equiv equiv-selftest
+.PHONY: equiv equiv-selftest equiv-selftest-deep
 equiv: equiv-dec_tile equiv-rx_cluster
 equiv-selftest: equiv-selftest-dec_tile equiv-selftest-rx_cluster
+equiv-selftest-deep: equiv-selftest-deep-dec_tile equiv-selftest-deep-rx_cluster
