@@ -126,3 +126,67 @@ $(eval $(call equiv_level,rx_cluster))
 equiv: equiv-dec_tile equiv-rx_cluster
 equiv-selftest: equiv-selftest-dec_tile equiv-selftest-rx_cluster
 equiv-selftest-deep: equiv-selftest-deep-dec_tile equiv-selftest-deep-rx_cluster
+
+# Mutant proofs
+# Each surviving mutant of the top's mutant check is proved against the RTL that it changes, from a
+# reset of eight cycles (the shortest lane reset). The mutant's netlist is the candidate, so exit 0
+# means that no output can tell them apart. Where the module alone shows the difference, a wrapper
+# in tests/mutants gives it the inputs that its neighbours can give, and the module's own run stays
+# listed with its expected difference.
+MUTANTS = $(BUILD)/mutants
+MUTANT_LIBS = $(EQUIV_LIBS) $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+lane_back_UNIT = rtl/top/lane_back.v rtl/top/codeword_buffer.v rtl/top/cw_ram.v rtl/top/deframer.v
+root_search_UNIT = rtl/tile/root_search.v rtl/tile/gf_const_mul.v rtl/tile/root_group.v
+
+# $(call mutant_proof,NAME,TOP,PATCH,FILES,EXIT): the original FILES against their patched copy
+define mutant_proof
+.PHONY: mutant-$(1)
+mutant-$(1):
+	rm -rf $(MUTANTS)/$(1)
+	mkdir -p $(MUTANTS)/$(1)/in $(MUTANTS)/$(1)/copy $(EQUIV)
+	cp --parents $(4) $(MUTANTS)/$(1)/copy/
+	patch -s -p1 -d $(MUTANTS)/$(1)/copy < $(3)
+	gatesyn ref --threads $(EQUIV_THREADS) --top $(2) $(addprefix --lib ,$(MUTANT_LIBS)) \
+		--findings $(MUTANTS)/$(1)/ref.findings -o $(MUTANTS)/$(1)/in/ref.v $(4) > $(MUTANTS)/$(1)/ref.log 2>&1
+	cd -P $(MUTANTS)/$(1) && TOP=$(2) FILES="$(addprefix copy/,$(4))" THREADS=$(EQUIV_THREADS) \
+		gatesyn $(CURDIR)/tools/equiv/mutant_synth.tcl > synth.log 2>&1
+	{ cat tools/equiv/mutant.yaml; \
+	  echo "verilog_design1_top: $(2)"; \
+	  echo "verilog_design2_top: $(2)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "liberty_files: [$$(subst $$() ,$$(comma) ,$(strip $(MUTANT_LIBS)))]"; \
+	} > $(MUTANTS)/$(1)/job.yaml
+	$$(call equiv_run,$(MUTANTS)/$(1),mutant $(1))
+	@status=$$$$(cat $(MUTANTS)/$(1)/status.txt); \
+	case "$$$$status" in \
+	  0) verdict="no difference" ;; \
+	  1) verdict="difference found" ;; \
+	  2) verdict="no verdict within the budget" ;; \
+	  *) verdict="the job broke (exit $$$$status)" ;; \
+	esac; \
+	if [ "$$$$status" = $(5) ]; then result=PASS; elif [ "$$$$status" = 2 ]; then result=MISS; else result=FAIL; fi; \
+	echo "$$$$result mutant-$(1): $$$$verdict, exit $$$$status where $(5) is expected" | tee -a $(MUTANTS)/results.txt; \
+	test $$$$result = PASS
+endef
+
+# Mutant 6: the lock alone shows it at beat_valid in the first cycle of a later lane reset
+$(eval $(call mutant_proof,6-module,lane_lock,tests/mutants/mutant6.patch,rtl/top/lane_lock.v,1))
+$(eval $(call mutant_proof,6,lane_lock_seen,tests/mutants/mutant6.patch,tests/mutants/lane_lock_seen.v rtl/top/lane_lock.v,0))
+
+# Mutant 13: the back end alone
+$(eval $(call mutant_proof,13,lane_back,tests/mutants/mutant13.patch,$(lane_back_UNIT),0))
+
+# Mutant 92: the search alone shows it at result_early when the locator changes after a load
+$(eval $(call mutant_proof,92-module,root_search,tests/mutants/mutant92.patch,$(root_search_UNIT),1))
+$(eval $(call mutant_proof,92,root_search_seen,tests/mutants/mutant92.patch,tests/mutants/root_search_seen.v $(root_search_UNIT),0))
+
+# Mutant 109: the back end alone shows it when beat_locked rises inside a codeword
+$(eval $(call mutant_proof,109-module,lane_back,tests/mutants/mutant109.patch,$(lane_back_UNIT),1))
+$(eval $(call mutant_proof,109,lane_lock_back,tests/mutants/mutant109.patch,tests/mutants/lane_lock_back.v rtl/top/lane_lock.v $(lane_back_UNIT),0))
+
+# Self-test: a change that the top bench catches must not pass
+$(eval $(call mutant_proof,selftest,codeword_buffer,tests/mutants/mutant0.patch,rtl/top/codeword_buffer.v,1))
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs: mutant-6-module mutant-6 mutant-13 mutant-92-module mutant-92 mutant-109-module mutant-109
+mutant-proofs-selftest: mutant-selftest
