@@ -1,4 +1,4 @@
-// Lane lock feeding the back end, for the proofs of mutants 13 and 109
+// Lane lock feeding the back end, for the proof of mutant 109
 module lane_lock_back (
     input         clk,
     input         rst_n,
