@@ -334,12 +334,35 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,rx_cluster,$(mode),$
 view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
+# The tile's stage slack table at SS comes from our own stage check on the routed database, in a
+# session of its own, and goes into the views only when every stage passes.
+$(VIEWS)/dec_tile/dec_tile_stage_slack.rpt: $(TILE)/final.odb $(TILE)/final.spef constraints/dec_tile/func.sdc \
+		checks/targets/dec_tile.toml checks/stage_slack.tcl
+	@mkdir -p $(dir $@)
+	@$(MAKE) --no-print-directory stage-slack-check OWN_STAGE=final STAGE_SLACK_REPORT=$@.new \
+	  > $(TILE)/handoff_stage_slack.log 2>&1 || \
+	  { grep -E '^(FAIL|OPEN)' $(TILE)/handoff_stage_slack.log; echo "FAIL views: stage slack, log in $(TILE)/handoff_stage_slack.log"; exit 1; }
+	@mv $@.new $@
+	@grep -E 'passed, ' $(TILE)/handoff_stage_slack.log | sed 's/^/stage slack: /'
+
+# The top bench's latency over every run of the last whole sign-off run, and the manifest, are written
+# on every call, since the logs and the views may change under them
+LATENCY_LOGS = $(BUILD)/signoff/rx_cluster/bench/run.*.log
+VIEW_REPORTS = $(VIEWS)/dec_tile/dec_tile_stage_slack.rpt
+
 .PHONY: views
-views: $(call view_files,dec_tile) $(call view_files,rx_cluster)
+views: $(call view_files,dec_tile) $(call view_files,rx_cluster) $(VIEW_REPORTS)
 	@for view in $^; do test -s $$view || { echo "FAIL views: $$view is missing or empty"; exit 1; }; done
 	@if grep -nE '^[[:space:]]*source[[:space:]]' $(filter %.sdc,$^); then \
 	  echo "FAIL views: the lines above source a file"; exit 1; fi
-	@echo "PASS views: $(words $^) files in $(VIEWS), and no SDC sources a file"
+	@status=0; \
+	python3 checks/latency.py --logs '$(LATENCY_LOGS)' --report $(VIEWS)/rx_cluster/rx_cluster_latency.rpt \
+	  --targets checks/targets/own.toml --pending $(OWN_PENDING) || status=1; \
+	python3 flow/common/views_manifest.py --views $(VIEWS) --out $(VIEWS)/MANIFEST \
+	  --level dec_tile=$(BUILD)/signoff/dec_tile/report.json --level rx_cluster=$(BUILD)/signoff/rx_cluster/report.json \
+	  --expect rx_cluster/rx_cluster_latency.rpt || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL views: the latency report or the manifest, see above"; exit 1; fi
+	@echo "PASS views: $(words $^) files and the latency report in $(VIEWS), and no SDC sources a file"
 
 clean-tile:
 	rm -rf $(TILE)/*

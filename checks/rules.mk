@@ -21,12 +21,13 @@ pass-through-check:
 	python3 checks/pass_through.py --netlist $(call OWN_NETLIST,$(OWN_TOP)) --top rx_cluster \
 	  --targets checks/targets/own.toml --pending $(OWN_PENDING)
 
-# The table goes beside the tile's layout, for the stage report
+# The table goes beside the tile's layout, for the stage report, unless the views ask for it
+STAGE_SLACK_REPORT ?= $(OWN_TILE)/stage_slack_$(OWN_STAGE).rpt
 stage-slack-check:
 	LEVEL=dec_tile DATABASE=$(OWN_TILE)/$(OWN_STAGE).odb \
 	PARASITICS=$(if $(filter final,$(OWN_STAGE)),$(OWN_TILE)/final.spef,placement) \
 	SDC=constraints/dec_tile/func.sdc TARGETS=checks/targets/dec_tile.toml \
-	REPORT=$(OWN_TILE)/stage_slack_$(OWN_STAGE).rpt PENDING=$(OWN_PENDING) \
+	REPORT=$(STAGE_SLACK_REPORT) PENDING=$(OWN_PENDING) \
 	$(LAYOUT_TIMING) checks/stage_slack.tcl
 
 ir-sum-check:
