@@ -144,6 +144,7 @@ model-test:
 
 include checks/sims.mk
 include checks/counters.mk
+include checks/clocks.mk
 
 # Sign-off runs
 # The configurations name their inputs under build/, so a run with another BUILD would judge the files
