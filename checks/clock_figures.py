@@ -22,6 +22,7 @@ TRANSITION_PS = 1.0
 CAPACITANCE_SHARE = 0.005
 CAPACITANCE_FF = 0.005
 MATCH_PS = 0.05
+FLAT_PS = 2.0
 
 
 class CheckError(Exception):
@@ -293,8 +294,8 @@ def write_ports(corners, path):
 
 def show(header, lines):
     widths = [max(len(str(row[i])) for row in [header] + lines) for i in range(len(header))]
-    for row in [header] + lines:
-        print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+    return ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+            for row in [header] + lines]
 
 
 # Check against a timing model
@@ -461,6 +462,30 @@ def check_arcs(corner, clock, port, pins, templates, name, results):
                           f"transitions, first {worst[(kind, 'index')][0]}")
 
 
+# Flat timing against the tile's model
+
+def compare_flat(corner, folder, results):
+    """The top's figures through the tile's model against a flat session, in which the tiles' registers are
+    timed in their own netlists and parasitics."""
+    flat = read_figures(os.path.join(folder, f"{corner.level}_{corner.corner}_flat.csv"))
+    for clock in corner.clocks:
+        transition, _ = corner.port_figure(clock, "transition_rise")
+        for suffix in ("", "_derated"):
+            modelled = corner.all_registers(clock, transition, "rise", suffix)
+            for at, label in ((0, "least"), (2, "greatest")):
+                rows = [row for row in flat if row["clock"] == clock and row["figure"] == f"rise_{label}{suffix}"
+                        and abs(row["transition_ps"] - transition) < MATCH_PS]
+                name = f"{corner.level}.{corner.corner}.{clock}.flat.{label}{suffix}"
+                if not rows:
+                    results.judge(name, False, "- no such figure in the flat session")
+                    continue
+                row = min(rows, key=lambda r: r["value"]) if label == "least" else max(rows, key=lambda r: r["value"])
+                gap = modelled[at] - row["value"]
+                results.judge(name, abs(gap) <= FLAT_PS,
+                              f"through the model {modelled[at]:.2f} ({modelled[at + 1]}), flat {row['value']:.2f} ps "
+                              f"({row['pin']}), bound {FLAT_PS} ps")
+
+
 # Commands
 
 def corners_of(args):
@@ -474,11 +499,11 @@ def corners_of(args):
 
 def command_table(args):
     corners = corners_of(args)
-    header, lines = write_table(corners, os.path.join(args.folder, f"{args.level}.csv"))
-    show(header, lines)
-    print()
-    header, lines = write_ports(corners, os.path.join(args.folder, f"{args.level}_ports.csv"))
-    show(header, lines)
+    text = show(*write_table(corners, os.path.join(args.folder, f"{args.level}.csv")))
+    text += [""] + show(*write_ports(corners, os.path.join(args.folder, f"{args.level}_ports.csv")))
+    with open(os.path.join(args.folder, f"{args.level}.txt"), "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print("\n".join(text))
     return 0
 
 
@@ -486,6 +511,14 @@ def command_check(args):
     results = Results()
     for corner in corners_of(args):
         check_model(corner, args.model.replace("VIEW", VIEWS[corner.corner]), results)
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 1 if results.failed else 0
+
+
+def command_flat(args):
+    results = Results()
+    for corner in corners_of(args):
+        compare_flat(corner, args.folder, results)
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 
@@ -543,6 +576,20 @@ def command_selftest(args):
         else:
             print(f"FAIL selftest.{fault} - not caught (exit {run.returncode})")
             failed += 1
+
+    # The flat comparison with the tiles' fast model standing in for the slow one
+    if args.block:
+        swapped = [f"--block={item.split('=', 1)[0]}={item.split('=', 1)[1].replace('VIEW', 'fast')}"
+                   for item in args.block]
+        run = subprocess.run([sys.executable, os.path.abspath(__file__), "flat", "--level", args.level,
+                              "--folder", args.folder, "--corners", "SS"] + swapped, capture_output=True, text=True)
+        caught = [line for line in run.stdout.splitlines() if line.startswith("FAIL")]
+        if run.returncode == 1 and caught and "flat." in caught[0]:
+            print(f"PASS selftest.flat_model caught: {caught[0]}")
+            passed += 1
+        else:
+            print(f"FAIL selftest.flat_model - not caught (exit {run.returncode}): {caught[:1]}")
+            failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
@@ -550,20 +597,22 @@ def command_selftest(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("table", "check", "selftest"):
+    for name in ("table", "check", "flat", "selftest"):
         command = commands.add_parser(name)
         command.add_argument("--level", required=True)
         command.add_argument("--folder", required=True)
         command.add_argument("--corners", default="SS TT FF")
         command.add_argument("--block", action="append", default=[],
                              help="NAME=PATH of a hardened block's timing model, VIEW standing for the corner's view")
-        if name != "table":
+        if name in ("check", "selftest"):
             command.add_argument("--model", required=True, help="the level's timing model, VIEW for the view")
         if name == "selftest":
             command.add_argument("--work", required=True)
     args = parser.parse_args()
     try:
-        return {"table": command_table, "check": command_check, "selftest": command_selftest}[args.command](args)
+        commands = {"table": command_table, "check": command_check, "flat": command_flat,
+                    "selftest": command_selftest}
+        return commands[args.command](args)
     except CheckError as error:
         print(f"FAIL {args.command} - {error}")
         print("0 passed, 1 failed")

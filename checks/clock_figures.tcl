@@ -1,15 +1,43 @@
 # Clock figures of one routed level at one corner: insertion delay and skew at the register clock pins,
 # and the transition and capacitance at each clock port
 
-source flow/common/stage.tcl
-set database $::env(DATABASE)
+# Layout sessions take the libraries as the flow's stages do. The static timer reads one file a name, and
+# the kit has two fast simple-gate libraries, which are the same, so a flat session takes the first.
+if {$::env(STEP) eq "flat"} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    set level $::env(LEVEL)
+    set corner $::env(CORNER)
+    foreach flavour {LVT RVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*]] 0]
+        }
+    }
+    foreach macro_lib $::env(MACRO_LIBS) {
+        read_liberty $macro_lib
+    }
+} else {
+    source flow/common/stage.tcl
+}
 set parasitics $::env(PARASITICS)
 set table $::env(TABLE)
 set step $::env(STEP)
 set ::clock_tree_built 1
 
-read_db $database
-read_spef $parasitics
+# A flat session reads the netlists instead, with each hardened block's own parasitics at its instances
+if {$step eq "flat"} {
+    read_verilog $::env(BLOCK_NETLIST)
+    read_verilog $::env(NETLIST)
+    link_design $level
+    read_spef $parasitics
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $::env(BLOCK)} {
+            read_spef -path [get_full_name $cell] $::env(BLOCK_PARASITICS)
+        }
+    }
+} else {
+    read_db $::env(DATABASE)
+    read_spef $parasitics
+}
 
 # Constraints without their input drivers, which are set again below where a step needs them
 set channel [open constraints/$level/func.sdc]
@@ -156,21 +184,43 @@ dict for {clock port} $clock_ports {
     foreach kind [kinds $clock] {
         extremes $clock $kind $transition _derated
     }
+}
+
+# Worst skew on timed paths, from the layout database only, since in the flat session of the top the static
+# timer printed an empty report. The static timer's report also stops on -clocks, so every clock is
+# reported at once and the sections are read apart.
+if {$step ne "flat"} {
     foreach check {setup hold} {
-        with_output_to_variable text {report_clock_skew -$check -clocks $clock -include_internal_latency -digits 4}
-        if {![regexp "(-?\[0-9.\]+) $check skew" $text -> skew]
-            || ![regexp {source latency (\S+)} $text -> source]
-            || ![regexp {target latency (\S+)} $text -> target]} {
-            puts "Error: no $check skew for $clock"
-            exit 1
+        with_output_to_variable text {report_clock_skew -$check -include_internal_latency -digits 4}
+        puts $text
+        set found {}
+        foreach line [split $text \n] {
+            if {[regexp {^Clock (\S+)} $line -> clock]} {
+                set source ""
+                set target ""
+            }
+            regexp {source latency (\S+)} $line -> source
+            regexp {target latency (\S+)} $line -> target
+            if {[regexp "^\\s*(-?\[0-9.\]+) $check skew" $line -> skew]} {
+                record ${check}_skew $clock [dict get $assumed $clock] timed_paths $skew "$source -> $target"
+                lappend found $clock
+            }
         }
-        record ${check}_skew $clock $transition timed_paths $skew "$source -> $target"
+        foreach clock [dict keys $clock_ports] {
+            if {$clock ni $found} {
+                puts "Error: no $check skew for $clock"
+                exit 1
+            }
+        }
     }
 }
 
 # Without derates, at the assumed transition and over the range of the timing model's index
 unset_timing_derate
 set steps {0 5 10 20 40 80 160 320}
+if {$step eq "flat"} {
+    set steps {}
+}
 dict for {clock port} $clock_ports {
     set transition [dict get $assumed $clock]
     set_input_transition $transition [get_ports $port]
@@ -191,6 +241,10 @@ dict for {clock port} $clock_ports {
         foreach kind [kinds $clock] {
             extremes $clock $kind $transition
         }
+    }
+
+    if {$step eq "flat"} {
+        continue
     }
 
     # Largest transition at the port: no pin over its limit that was within it at an ideal edge, and no

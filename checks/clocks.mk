@@ -33,7 +33,7 @@ clock-session-$(1)-$(2): clock-inputs
 endef
 $(foreach level,dec_tile rx_cluster,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_target,$(level),$(corner)))))
 
-.PHONY: clock-figures clock-inputs clock-sessions clock-check clock-selftest
+.PHONY: clock-figures clock-inputs clock-sessions clock-check clock-selftest clock-flat
 clock-inputs:
 	@mkdir -p $(CLOCKS)
 	@for file in $(foreach level,dec_tile rx_cluster,$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef) \
@@ -59,7 +59,8 @@ clock-check:
 	exit $$status
 
 # Broken copies of each level's slow model: a clock pin capacitance 20% high, a clock tree path 5 ps long
-# and a setup arc 30 ps late at one clock transition
+# and a setup arc 30 ps late at one clock transition. The top's flat comparison is also given the tile's
+# fast model at SS, which needs the SS flat figures of clock-flat.
 clock-selftest:
 	@status=0; \
 	python3 checks/clock_figures.py selftest --level dec_tile --folder $(CLOCKS) --model $(CLOCK_TILE_MODEL) \
@@ -67,3 +68,20 @@ clock-selftest:
 	python3 checks/clock_figures.py selftest --level rx_cluster --folder $(CLOCKS) $(CLOCK_TOP_BLOCKS) \
 	  --model $(CLOCK_TOP_MODEL) --work $(CLOCKS)/selftest || status=1; \
 	exit $$status
+
+# The top's figures through the tile's model against flat timing of each corner, in which every tile is timed
+# in its own netlist and parasitics. Each session takes minutes and about 10 GB, so they run one at a time
+# after clock-figures.
+clock-flat:
+	@for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(CLOCKS)/rx_cluster_$${corner}_flat.csv; \
+	  LEVEL=rx_cluster OUT=$(CLOCKS) CORNER=$$corner MACRO_LIBS="$(PLATFORM)/lib/NLDM/fakeram7_64x256.lib" \
+	  NETLIST=$(BUILD)/rx_cluster/final.v PARASITICS=$(BUILD)/rx_cluster/final.spef BLOCK=dec_tile \
+	  BLOCK_NETLIST=$(BUILD)/dec_tile/final.v BLOCK_PARASITICS=$(BUILD)/dec_tile/final.spef STEP=flat \
+	  TABLE=$(CLOCKS)/rx_cluster_$${corner}_flat.csv PORTS=$(CLOCKS)/rx_cluster_$${corner}_port.csv \
+	  /usr/bin/time -a -o $(CLOCKS)/runtimes.txt -f "rx_cluster $$corner flat %e s %M kB" \
+	  $(FLAT_TIMING) checks/clock_figures.tcl > $(CLOCKS)/rx_cluster_$${corner}_flat.log 2>&1 \
+	    || { echo "FAIL clock-flat: the flat session at $$corner failed, see $(CLOCKS)/rx_cluster_$${corner}_flat.log"; exit 1; }; \
+	done
+	python3 checks/clock_figures.py flat --level rx_cluster --folder $(CLOCKS) --corners "$(CLOCK_CORNERS)" \
+	  $(CLOCK_TOP_BLOCKS)
