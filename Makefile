@@ -146,6 +146,7 @@ include checks/sims.mk
 include checks/counters.mk
 include checks/mutants.mk
 include checks/views.mk
+include checks/clocks.mk
 
 # Sign-off runs
 # The configurations name their inputs under build/, so a run with another BUILD would judge the files
