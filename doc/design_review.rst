@@ -318,28 +318,45 @@ lasts the minimum of 20 ns, except where a longer one is named.
 Surviving mutants
 -----------------
 
-Sign-off's mutant check of the top (run on the bench of this review's runs) leaves five survivors. Four
-change nothing that a port can see, by the reasoning below; none was proved so by the checker, which
-does not try survivors of a design this large.
+Sign-off's mutant check of the top (run signoff-run12) leaves five survivors. Four change nothing
+that a port can see. Each of them is proved so from an eight-cycle reset (the shortest lane reset), the
+original module against a copy with the mutant's change, where the module alone shows a difference
+only under inputs that its neighbours never give (tests/mutants/ holds the patches and the wrappers).
+The equivalence checker proves mutant 6 (``make mutant-proofs``) and ends the other three with no verdict
+within its budget, which is not a proof, so the open tools' property checker (PDR) stands in for those
+(``make mutant-formal``). Both targets have a self-test on a change that the top bench catches.
 
 ======  ==========================================================================================
-mutant  why no port can see it, or what a test would need
+mutant  why no port can see it, and how it is shown
 ======  ==========================================================================================
 6       The lock's beat-valid register without its reset can stay high only in the first cycle of a
         lane reset; the back end and the tile take the same lane reset through one register, so both
-        are in reset then, and a lane reset lasts at least 8 cycles.
+        are in reset then, and a lane reset lasts at least 8 cycles. lane_lock alone differs at
+        beat_valid (frame 26); seen through its readers' local resets it is proved equivalent by the
+        equivalence checker (35 s).
 13      open_marker_slot_q inverted in every cycle that does not load it is loaded at a codeword's
         first beat and read at its 68th, after 66 inversions; a codeword with a gap or a restart is
-        loaded again before any read.
+        loaded again before any read. The equivalence checker ends with no verdict (258 s); the
+        property checker proves lane_back alone equal (10 s), with the buffer SRAM read as 0.
 92      The root search's early flag and length taken in every cycle instead of at its load: the
-        solver holds the locator and length from its done until the next codeword starts, at least 68
-        cycles later, and the flag is read about 6 cycles after the load.
+        solver holds the locator and length from its done until the next codeword starts, at least 37
+        cycles later, and the tile reads the flag only with result_valid. root_search alone differs
+        (frame 17, a locator that changes after a load). Fed as the solver feeds it, the equivalence
+        checker ends with no verdict (291 s) and the property checker proves result_valid and the flag
+        with it equal (4 s), with the root evaluation as a black box.
 109     open_locked_q keeping only the lock flag of the last beat: within a complete codeword the lane
         never leaves confirm or locked, so the flag can only rise, at the change from confirm to
-        locked, on beat 2 of the confirming marker slot, which gives no flit either way.
+        locked, on beat 2 of the confirming marker slot, which gives no flit either way. lane_back
+        alone differs (step 77, beat_locked rising inside a codeword); with the lock driving it the
+        equivalence checker ends with no verdict (258 s) and the property checker proves it equal
+        (301 s), with the buffer SRAM read as 0.
 18      Bit 17 of a counter stuck at 0 needs 131,072 events (about 8.9 million cycles for
-        CORRECTED_CODEWORDS). The bench cannot preload a counter without reaching inside the design,
-        which sign-off's netlist and mutant simulations do not allow. Saturation (review R8) is
-        tested instead in the unit bench of the lane counters, which this mutant, drawn on the whole
-        top, does not reach; the mutant still survives sign-off's draw.
+        CORRECTED_CODEWORDS), which the top bench cannot reach without reaching inside the design.
+        The same change is a fault of the top's sign-off configuration: planted in counter 0 of the
+        lane counters, it fails the counters' unit bench (``make counter-test``, 262 misses), which
+        passes without it. The mutant still survives sign-off's draw.
 ======  ==========================================================================================
+
+The property checker's proofs start every register without a reset at 0 in both copies, and the proofs
+of 13 and 109 read the buffer SRAM as 0, whose data reaches the outputs only XORed with the tile's error
+values; these limits are listed in the README's open items.

@@ -32,7 +32,47 @@ file                               contents
                                    kit has one set of extraction rules
 ``LEVEL_func.sdc``                 function mode constraints, written back by the timer
 ``LEVEL_shift.sdc``                scan shift constraints, written back by the timer
+``dec_tile_stage_slack.rpt``       the routed tile's setup slack at SS by decoder stage
+``rx_cluster_latency.rpt``         decode latency of every lane and the pass-through latency, from the
+                                   top bench's runs in sign-off
+``MANIFEST``                       every view with its size and SHA-256, the commit, and each level's
+                                   sign-off verdict that the views were written after
 =================================  ======================================================================
+
+``make views-check`` reads every view back with the tool that would use it: both netlists link, every
+SPEF, SDC and Liberty file reads with no warning, each level's LEF and GDS agree on the die and on every
+pin's name, layer and place (within 2 nm), and each timing model is compared with the timer's figures
+from the level's netlist and SPEF on every port arc at SS, TT and FF. A model may be pessimistic by
+up to 20 ps and optimistic by at most 2 ps, since more would hide a violation from the level above.
+``make views-selftest`` breaks one copy of each kind of view and sees the check fail. On the build of
+run signoff-run12 the models came out as follows (model less netlist, in slack, so a negative figure is
+pessimistic; never optimistic by more than 0.5 ps at a judged port):
+
+======  ============  ============  ============  ============
+corner  top setup     top hold      tile setup    tile hold
+======  ============  ============  ============  ============
+SS      -2.0 ps       -6.4 ps       -14.9 ps      -16.6 ps
+TT      -1.6 ps       -4.4 ps       -8.3 ps       -11.8 ps
+FF      -1.5 ps       -3.4 ps       -5.4 ps       -9.0 ps
+======  ============  ============  ============  ============
+
+The tile's larger figures are all at in_data, and fall with the corner in proportion to the clock
+insertion there, which points to the derate inside the model; we have not shown that this is the cause.
+
+Here is the stage report of that build:
+
+::
+
+    stage              endpoints worst slack ps  cycle
+    input_register            99           12.8  3
+    syndrome                 300           47.2  4
+    ribm_delta               450           42.6  5-34
+    root_search_terms        174           36.3  34-38
+    root_flags               109           14.1  35-39
+    root_count                 5           20.2  36-40
+    chien_evaluation         403           32.8  39
+    inverse                  171           21.3  40
+    verdict_and_output        88           72.6  41
 
 In the tile, each signal pin's shape covers the pin net's own metal that continues it in line on its
 layer and at its width, so six pins (clk, in_data[31], in_data[74] and in_data[76] on M5, scan_en and
@@ -43,10 +83,14 @@ them, and a wire that ends on such an obstruction is open in the GDS.
 
 The SDC files source nothing. Their port delays count from a reference pin, the register whose clock
 arrival lies nearest the mean of the port registers (see Clocks and port budgets). The timing models
-are written from the function mode constraints without the input driving cell. They leave out the
-exceptions that name an end point, which are the bounds and hold cuts between clk and reg_clk, so a
-model can be tighter than the macro on paths between the two clocks. Those paths are judged only with
-the netlist, the SPEF and the SDC.
+are written from the function mode constraints without the input driving cell, and have only port to
+register and register to port arcs (the macro has no path from port to port). They leave out the
+exceptions: the 711 ps bounds between clk and reg_clk each way and from rst_n and reg_rst_n, and the
+three hold cuts. The two reset pins therefore get plain setup arcs in the models, which at SS read up
+to 465 ps (rst_n) and 113 ps (reg_rst_n) more slack than the netlist under its bound, so the chip's
+constraints must keep the bound on both resets from the hand-off SDC. Paths between the two clocks and
+from the resets are judged only with the netlist, the SPEF and the SDC. reg_wdata[31:16] are tied to
+nothing and have no arc.
 
 The SRAM (fakeram7_64x256) has no layout in the kit. The GDS holds it as an empty cell of its name, and
 the chip team has to merge the memory's layout into it.
@@ -55,14 +99,8 @@ Outline
 -------
 
 Figures taken from a layout name the run they come from, as listed in the table of runs (Runs). The
-floorplan, pins and bumps are those of run final-layout, the flow of commit 0bd9b67 built from a fresh
-clone, with the tile enlarged for the root search. The signed-off layout (commit fe2af13, built again
-from a fresh clone of commit eebb6f7 in run signoff-run12) keeps them and
-the tile's outline; since then the top's register chain was ordered again (commit 15d65de), six tile
-pins took in their own in-line metal (commit 62f8f89), and the top's test-port trees were repaired with
-the ports free (commit fe2af13). The Plan of the
-receive cluster derives its outline in the section "Floorplan". Both levels are signed off (see What is
-not signed off for what sign-off does not cover).
+floorplan, pins and bumps were set in run final-layout, and every layout since keeps them. The Plan of
+the receive cluster derives the outline in its section "Floorplan".
 
 =========================================  ========================  =================
 figure                                     value                     run
@@ -228,19 +266,50 @@ scan_en, test_mode          none       held at 0         held at 1
 Every input is assumed to be driven by a BUFx2_ASAP7_75t_L and every output to see 10 fF. The hold
 (minimum) delay of every port is 0.
 
-====================================  ==========  ==================  ==================  ============
-clock arrival at the reference pin    SS          TT                  FF                  run
-====================================  ==========  ==================  ==================  ============
-clk, top                              542.7 ps    not yet measured    not yet measured    final-layout
-reg_clk, top                          137.7 ps    not yet measured    not yet measured    final-layout
-clk, inside a tile                    345.6 ps    not yet measured    not yet measured    final-layout
-====================================  ==========  ==================  ==================  ============
+Clock insertion delay and skew. These are the rising arrivals at the register clock pins, counted
+from the clock pin, with the SRAM clock pins counted as registers and the tiles' registers reached
+through the tile's timing model. The clock pin is driven as the constraints assume (a BUFx2_ASAP7_75t_L,
+whose own delay is left out), the delays carry no derate, and skew is the greatest arrival less the
+least. ``make clock-figures`` takes them from the routed databases and SPEF, and ``make clock-check``
+holds them to the timing models (clock pin capacitance, clock tree paths within 1 ps, and the
+clock-to-output, setup and hold arcs moving with the insertion). Figures from the build of run
+signoff-run12.
 
-These are the flow's figures, not sign-off's. They are the clock network delay at the reference pin in
-the final timing reports of both levels, at SS with the 5% late derate. In the same report of the top,
-clk reaches its sinks between 109.9 ps (a tile's clock pin) and 568.0 ps (an SRAM clock pin), and
-reg_clk between 70.1 and 139.0 ps. The flow's arrivals at TT and FF have not been taken. Sign-off's clock
-arrival figure for the tile is 320.3 ps at SS, 226.6 ps at TT and 172.6 ps at FF (run signoff-run6).
+==========  ========  ======  ===============  ===============  ==========  ===================
+level       clock     corner  least (ps)       greatest (ps)    skew (ps)   pin transition (ps)
+==========  ========  ======  ===============  ===============  ==========  ===================
+rx_cluster  clk       SS      459.7            532.0            72.3        40.2
+rx_cluster  clk       TT      334.0            398.6            64.6        27.3
+rx_cluster  clk       FF      262.1            325.1            63.0        20.6
+rx_cluster  reg_clk   SS      119.3            126.0            6.7         21.9
+rx_cluster  reg_clk   TT      88.9             94.3             5.4         14.8
+rx_cluster  reg_clk   FF      71.5             76.1             4.6         11.2
+dec_tile    clk       SS      286.7            339.3            52.5        20.9
+dec_tile    clk       TT      202.2            241.1            38.9        14.3
+dec_tile    clk       FF      153.2            185.3            32.1        10.8
+==========  ========  ======  ===============  ===============  ==========  ===================
+
+At the top, clk reaches the tiles' clock pins first (175.8 to 196.4 ps at SS) and the registers inside
+the tiles span the whole range, the least in lane 7's tile. The top's own 15,570 registers see 471.7 to
+516.8 ps and the SRAM clock pins 479.1 to 529.0 ps at SS. reg_clk drives only the register block's 117
+registers.
+
+=========  ==========  ===================  ===================  =======================
+clock pin  level       capacitance (fF)     largest transition   worst register clock slew
+=========  ==========  ===================  ===================  =======================
+clk        rx_cluster  5.30 to 6.33         315 ps               63.7 ps SS, 42.3 ps TT
+reg_clk    rx_cluster  2.64 to 3.00         318 ps               21.2 ps SS
+clk        dec_tile    2.33 to 2.85         318 ps               52.4 ps SS
+=========  ==========  ===================  ===================  =======================
+
+The capacitance range covers rise and fall over SS to FF. The largest transition that the macro takes
+at a clock pin is set by the kit's 320 ps input limit at the first clock buffer, and the timing models
+state it as the pin's max_transition. The tree re-drives the clock there, so a slower edge adds
+insertion delay (about 74 ps in the tile at SS from 0 to 318 ps) but no skew. We recommend driving the
+clock pins at the transition of the assumed buffer above, for which the figures are taken. The timing
+models were written with an ideal edge and are tabulated over the clock transition, so a chip timer
+reads the insertion at its own edge. The top's worst register clock slew (63.7 ps at one SRAM clock pin
+at SS) is above 60 ps, the bar that sign-off applies at TT, where it is 42.3 ps.
 
 Reset and programming
 ---------------------
@@ -324,6 +393,8 @@ pending. What sign-off does not cover here:
 Figures not yet measured
 ------------------------
 
-The flow's clock arrivals at TT and FF have not been taken. What the requirement and the interface fix stays as it is: the edge and layer of each
-pin, the pass-through alignment, the supply pins on M9, the bump pitch and size, the clocks, the port
-budgets and the reset and programming sequences.
+Two clock figures are not taken. The clock figures above are of function mode only: in shift mode
+test_mode opens every clock gate on the same tree, which we did not time separately. The skew between
+launch and capture on timed paths is taken only with the tiles as timing models, where the top's worst
+is a clock gate's enable check in lane 7 (302 ps of setup skew at SS, gate to register), because the
+static timer's skew report of the flat top came out empty.
