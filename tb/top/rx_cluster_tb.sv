@@ -860,6 +860,9 @@ module rx_cluster_tb;
   int latency_min = 1 << 30;
   int latency_max = -1;
   int latency_by_offset [80];
+  int lane_latency_count [LANES];
+  int lane_latency_min [LANES];
+  int lane_latency_max [LANES];
   longint flits_total = 0;
   longint flits_flagged = 0;
   longint rate_first_start [LANES];
@@ -944,6 +947,11 @@ module rx_cluster_tb;
       latency_min = latency;
     if (latency > latency_max)
       latency_max = latency;
+    lane_latency_count[l]++;
+    if (latency < lane_latency_min[l])
+      lane_latency_min[l] = latency;
+    if (latency > lane_latency_max[l])
+      lane_latency_max[l] = latency;
     if (latency_by_offset[lane_offset[l]] < 0)
       latency_by_offset[lane_offset[l]] = latency;
     else if (latency_by_offset[lane_offset[l]] != latency)
@@ -1618,6 +1626,21 @@ module rx_cluster_tb;
       fail($sformatf("pass-through latency varies from %0d to %0d cycles", pass_latency_min, pass_latency_max));
     else
       $display("FIGURE pass_latency_cycles %0d", pass_latency_max);
+  endfunction
+
+  // Latency lines of every run, whatever its verdict. A lane that delivered no flit has no figure.
+  function automatic void print_latency_lines();
+    for (int l = 0; l < LANES; l++)
+      if (lane_latency_count[l] == 0)
+        $display("LATENCY lane=%0d codewords=0 least=- greatest=-", l);
+      else
+        $display("LATENCY lane=%0d codewords=%0d least=%0d greatest=%0d", l, lane_latency_count[l],
+                 lane_latency_min[l], lane_latency_max[l]);
+    if (pass_checked == 0)
+      $display("LATENCY pass_through transfers=0 least=- greatest=-");
+    else
+      $display("LATENCY pass_through transfers=%0d least=%0d greatest=%0d", pass_checked, pass_latency_min,
+               pass_latency_max);
   endfunction
 
   // stimulus set-ups
@@ -2886,6 +2909,7 @@ module rx_cluster_tb;
 
   always @(negedge reg_clk)
     if ($realtime > watchdog_us * 1000.0) begin
+      print_latency_lines();
       $display("BENCH FAIL watchdog: test %s still running after %0.1f us, cycle %0d, at %s", test, watchdog_us, cycle,
                stage);
       $finish;
@@ -2928,6 +2952,11 @@ module rx_cluster_tb;
     end
     foreach (latency_by_offset[s])
       latency_by_offset[s] = -1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_latency_count[l] = 0;
+      lane_latency_min[l] = 1 << 30;
+      lane_latency_max[l] = -1;
+    end
     stream_defaults();
     void'($value$plusargs("test=%s", test));
     if (test == "long_period" || test == "reset_crossings")
@@ -2937,6 +2966,7 @@ module rx_cluster_tb;
     if (errors == 0)
       run_test(test);
     wait_cycles(4);
+    print_latency_lines();
     if (errors == 0) begin
       $display("test %s: %0d flits checked (%0d flagged), %0d register transfers, %0d cycles", test, flits_total,
                flits_flagged, reg_transfers, cycle);
