@@ -1,6 +1,95 @@
 // Top-level testbench of the receive cluster, checked against the reference model's vectors
 `timescale 1ns/1ps
 
+// What the lane counters' probes saw, by lane and counter
+package counter_watch;
+  localparam int LANES = 8;
+  localparam int COUNTERS = 5;
+  int probes = 0;
+  int misplaced = 0;
+  int drops = 0;
+  int entry_events = 0;
+  string first_drop = "";
+  longint accepted [LANES][COUNTERS];
+endpackage
+
+// Bound into every lane_counters instance. An event at the counters' inputs while their local reset
+// is held after the core reset has ended at their rst_n is lost, so it is an error. Events while rst_n
+// is still low only meet counters that are being cleared, and are counted apart. A netlist has no
+// lane_counters module, so there the probe is absent and the bench says so.
+module counter_probe (
+  input       clk,
+  input       rst_n,
+  input       reset_local_n,
+  input       count_corrected_codeword,
+  input       count_uncorrectable,
+  input [3:0] count_symbols,
+  input       lock_lost,
+  input       count_marker
+);
+
+  int lane = -1;
+  bit judged = 1'b0;
+  wire [3:0] amount [counter_watch::COUNTERS];
+  wire event_seen = count_corrected_codeword | count_uncorrectable | (|count_symbols) | lock_lost | count_marker;
+
+  assign amount[0] = {3'd0, count_corrected_codeword};
+  assign amount[1] = {3'd0, count_uncorrectable};
+  assign amount[2] = count_symbols;
+  assign amount[3] = {3'd0, lock_lost};
+  assign amount[4] = {3'd0, count_marker};
+
+  initial begin
+    string name;
+    name = $sformatf("%m");
+    for (int i = 0; i + 5 < name.len(); i++)
+      if (name.substr(i, i + 4) == "lane[")
+        lane = name.substr(i + 5, name.len() - 1).atoi();
+    counter_watch::probes++;
+    if (lane < 0 || lane >= counter_watch::LANES)
+      counter_watch::misplaced++;
+  end
+
+  function automatic string event_text();
+    return $sformatf("corrected %b, uncorrectable %b, symbols %0d, lock lost %b, marker %b", count_corrected_codeword,
+                     count_uncorrectable, count_symbols, lock_lost, count_marker);
+  endfunction
+
+  // Judged from the first edge that finds both resets low, since before it the lane's registers hold
+  // their start values.
+  always @(posedge clk) begin
+    if (!rst_n && !reset_local_n)
+      judged = 1'b1;
+    if (judged && !reset_local_n && event_seen) begin
+      if (rst_n) begin
+        counter_watch::drops++;
+        if (counter_watch::first_drop == "")
+          counter_watch::first_drop = $sformatf("lane %0d at %0.3f ns, %s", lane, $realtime / 1ns, event_text());
+        if (counter_watch::drops <= 10)
+          $display("ERROR %0.3f ns: lane %0d counters drop an event in the first cycle after the core reset, %s",
+                   $realtime / 1ns, lane, event_text());
+      end else begin
+        counter_watch::entry_events++;
+      end
+    end
+    if (lane >= 0 && lane < counter_watch::LANES)
+      for (int n = 0; n < counter_watch::COUNTERS; n++)
+        counter_watch::accepted[lane][n] = reset_local_n ? counter_watch::accepted[lane][n] + longint'(amount[n]) : 0;
+  end
+
+endmodule
+
+bind lane_counters counter_probe u_probe (
+  .clk                      (clk),
+  .rst_n                    (rst_n),
+  .reset_local_n            (reset_local_n),
+  .count_corrected_codeword (count_corrected_codeword),
+  .count_uncorrectable      (count_uncorrectable),
+  .count_symbols            (count_symbols),
+  .lock_lost                (lock_lost),
+  .count_marker             (count_marker)
+);
+
 module rx_cluster_tb;
 
   localparam int LANES = 8;
@@ -1643,6 +1732,32 @@ module rx_cluster_tb;
                pass_latency_max);
   endfunction
 
+  // counter probes
+  function automatic void check_counter_probes();
+    if (counter_watch::probes == 0) begin
+      $display("counter probe: not bound, so the counters' inputs were not watched");
+      return;
+    end
+    if (counter_watch::probes != LANES || counter_watch::misplaced != 0)
+      fail($sformatf("counter probe: %0d probes bound, %0d outside a lane, expected one in each of %0d lanes",
+                     counter_watch::probes, counter_watch::misplaced, LANES));
+    if (counter_watch::drops > 0)
+      fail($sformatf("counter probe: %0d events lost, first %s", counter_watch::drops, counter_watch::first_drop));
+    $display("counter probe: %0d lanes watched, %0d events lost after a core reset, %0d met counters being cleared",
+             counter_watch::probes, counter_watch::drops, counter_watch::entry_events);
+  endfunction
+
+  // Reads since the last core reset against what reached the counters' inputs, exactly
+  function automatic void check_counters_exact(string when);
+    if (counter_watch::probes != LANES)
+      return;
+    for (int l = 0; l < LANES; l++)
+      for (int n = 0; n < COUNTERS; n++)
+        if (count_read[l][n] != counter_watch::accepted[l][n])
+          fail($sformatf("%s: lane %0d counter %0d reads sum to %0d, but %0d reached its inputs", when, l, n,
+                         count_read[l][n], counter_watch::accepted[l][n]));
+  endfunction
+
   // stimulus set-ups
   function automatic void pool_correctable();
     pool.delete();
@@ -2678,9 +2793,54 @@ module rx_cluster_tb;
     for (int round = 0; round < 6; round++)
       reset_round(round);
 
+    early_events();
     quiesce();
     check_counters("resets");
+    check_counters_exact("resets");
     report_latency();
+  endtask
+
+  // Traffic and every kind of counted event as soon as the lanes allow after a core reset. The far end
+  // sends on through the reset at AM_PERIOD 2, with corrected and flagged codewords between the
+  // markers, so the lanes lock at the first marker after the bundle and count from there. Each lane
+  // then loses its lock a few cycles after it is sure, and locks again.
+  task automatic early_events();
+    longint ready;
+    if (applied_period != 2)
+      change_period(2);
+    wait_locked('1, 6 * BEATS + 300);
+    wait_cycles(random_range(0, BEATS - 1));
+    step("core reset before early events");
+    rst_n = 1'b0;
+    wait_cycles(4);
+    pool_correctable();
+    for (int k = 0; k < 6; k++)
+      pool.push_back(find_flagged(k));
+    lanes_from_pool(1);
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = (l * 31 + 11) % 80;
+    #(RESET_NS * 1ns);
+    rst_n = 1'b1;
+
+    for (int l = 0; l < LANES; l++)
+      fork
+        automatic int lane = l;
+        begin
+          do
+            @(negedge clk);
+          while (lock_state[lane] != LOCKED || early_lock[lane] || doubt[lane]);
+          wait_cycles(10 + lane);
+          trace(lane, "gap just after the first sure lock");
+          gap_request[lane] = 1'b1;
+        end
+      join_none
+    wait_config_applied(ready);
+    lanes_ready(ready);
+    check_config_readback();
+    wait_cycles(20 * BEATS);
+    wait_locked('1, 6 * BEATS + 300);
+    wait_codewords(4);
+    check_locked_bits("after events early after a core reset");
   endtask
 
   // Lock lost while a good marker's verdict is on its way, at several distances before it
@@ -2966,6 +3126,7 @@ module rx_cluster_tb;
     if (errors == 0)
       run_test(test);
     wait_cycles(4);
+    check_counter_probes();
     print_latency_lines();
     if (errors == 0) begin
       $display("test %s: %0d flits checked (%0d flagged), %0d register transfers, %0d cycles", test, flits_total,
