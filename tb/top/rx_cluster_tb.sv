@@ -1,6 +1,19 @@
 // Top-level testbench of the receive cluster, checked against the reference model's vectors
 `timescale 1ns/1ps
 
+// What the lane counters' probes saw, by lane and counter. The probes are bound in only by the
+// simulator runs of make counter-probe, since sign-off's bench may not reach inside the design.
+package counter_watch;
+  localparam int LANES = 8;
+  localparam int COUNTERS = 5;
+  int probes = 0;
+  int misplaced = 0;
+  int drops = 0;
+  int entry_events = 0;
+  string first_drop = "";
+  longint accepted [LANES][COUNTERS];
+endpackage
+
 module rx_cluster_tb;
 
   localparam int LANES = 8;
@@ -860,6 +873,9 @@ module rx_cluster_tb;
   int latency_min = 1 << 30;
   int latency_max = -1;
   int latency_by_offset [80];
+  int lane_latency_count [LANES];
+  int lane_latency_min [LANES];
+  int lane_latency_max [LANES];
   longint flits_total = 0;
   longint flits_flagged = 0;
   longint rate_first_start [LANES];
@@ -944,6 +960,11 @@ module rx_cluster_tb;
       latency_min = latency;
     if (latency > latency_max)
       latency_max = latency;
+    lane_latency_count[l]++;
+    if (latency < lane_latency_min[l])
+      lane_latency_min[l] = latency;
+    if (latency > lane_latency_max[l])
+      lane_latency_max[l] = latency;
     if (latency_by_offset[lane_offset[l]] < 0)
       latency_by_offset[lane_offset[l]] = latency;
     else if (latency_by_offset[lane_offset[l]] != latency)
@@ -1618,6 +1639,47 @@ module rx_cluster_tb;
       fail($sformatf("pass-through latency varies from %0d to %0d cycles", pass_latency_min, pass_latency_max));
     else
       $display("FIGURE pass_latency_cycles %0d", pass_latency_max);
+  endfunction
+
+  // Latency lines of every run, whatever its verdict. A lane that delivered no flit has no figure.
+  function automatic void print_latency_lines();
+    for (int l = 0; l < LANES; l++)
+      if (lane_latency_count[l] == 0)
+        $display("LATENCY lane=%0d codewords=0 least=- greatest=-", l);
+      else
+        $display("LATENCY lane=%0d codewords=%0d least=%0d greatest=%0d", l, lane_latency_count[l],
+                 lane_latency_min[l], lane_latency_max[l]);
+    if (pass_checked == 0)
+      $display("LATENCY pass_through transfers=0 least=- greatest=-");
+    else
+      $display("LATENCY pass_through transfers=%0d least=%0d greatest=%0d", pass_checked, pass_latency_min,
+               pass_latency_max);
+  endfunction
+
+  // counter probes
+  function automatic void check_counter_probes();
+    if (counter_watch::probes == 0) begin
+      $display("counter probe: not bound, so the counters' inputs were not watched");
+      return;
+    end
+    if (counter_watch::probes != LANES || counter_watch::misplaced != 0)
+      fail($sformatf("counter probe: %0d probes bound, %0d outside a lane, expected one in each of %0d lanes",
+                     counter_watch::probes, counter_watch::misplaced, LANES));
+    if (counter_watch::drops > 0)
+      fail($sformatf("counter probe: %0d events lost, first %s", counter_watch::drops, counter_watch::first_drop));
+    $display("counter probe: %0d lanes watched, %0d events lost after a core reset, %0d met counters being cleared",
+             counter_watch::probes, counter_watch::drops, counter_watch::entry_events);
+  endfunction
+
+  // Reads since the last core reset against what reached the counters' inputs, exactly
+  function automatic void check_counters_exact(string when);
+    if (counter_watch::probes != LANES)
+      return;
+    for (int l = 0; l < LANES; l++)
+      for (int n = 0; n < COUNTERS; n++)
+        if (count_read[l][n] != counter_watch::accepted[l][n])
+          fail($sformatf("%s: lane %0d counter %0d reads sum to %0d, but %0d reached its inputs", when, l, n,
+                         count_read[l][n], counter_watch::accepted[l][n]));
   endfunction
 
   // stimulus set-ups
@@ -2655,9 +2717,54 @@ module rx_cluster_tb;
     for (int round = 0; round < 6; round++)
       reset_round(round);
 
+    early_events();
     quiesce();
     check_counters("resets");
+    check_counters_exact("resets");
     report_latency();
+  endtask
+
+  // Traffic and every kind of counted event as soon as the lanes allow after a core reset. The far end
+  // sends on through the reset at AM_PERIOD 2, with corrected and flagged codewords between the
+  // markers, so the lanes lock at the first marker after the bundle and count from there. Each lane
+  // then loses its lock a few cycles after it is sure, and locks again.
+  task automatic early_events();
+    longint ready;
+    if (applied_period != 2)
+      change_period(2);
+    wait_locked('1, 6 * BEATS + 300);
+    wait_cycles(random_range(0, BEATS - 1));
+    step("core reset before early events");
+    rst_n = 1'b0;
+    wait_cycles(4);
+    pool_correctable();
+    for (int k = 0; k < 6; k++)
+      pool.push_back(find_flagged(k));
+    lanes_from_pool(1);
+    for (int l = 0; l < LANES; l++)
+      lane_offset[l] = (l * 31 + 11) % 80;
+    #(RESET_NS * 1ns);
+    rst_n = 1'b1;
+
+    for (int l = 0; l < LANES; l++)
+      fork
+        automatic int lane = l;
+        begin
+          do
+            @(negedge clk);
+          while (lock_state[lane] != LOCKED || early_lock[lane] || doubt[lane]);
+          wait_cycles(10 + lane);
+          trace(lane, "gap just after the first sure lock");
+          gap_request[lane] = 1'b1;
+        end
+      join_none
+    wait_config_applied(ready);
+    lanes_ready(ready);
+    check_config_readback();
+    wait_cycles(20 * BEATS);
+    wait_locked('1, 6 * BEATS + 300);
+    wait_codewords(4);
+    check_locked_bits("after events early after a core reset");
   endtask
 
   // Lock lost while a good marker's verdict is on its way, at several distances before it
@@ -2886,6 +2993,7 @@ module rx_cluster_tb;
 
   always @(negedge reg_clk)
     if ($realtime > watchdog_us * 1000.0) begin
+      print_latency_lines();
       $display("BENCH FAIL watchdog: test %s still running after %0.1f us, cycle %0d, at %s", test, watchdog_us, cycle,
                stage);
       $finish;
@@ -2928,6 +3036,11 @@ module rx_cluster_tb;
     end
     foreach (latency_by_offset[s])
       latency_by_offset[s] = -1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_latency_count[l] = 0;
+      lane_latency_min[l] = 1 << 30;
+      lane_latency_max[l] = -1;
+    end
     stream_defaults();
     void'($value$plusargs("test=%s", test));
     if (test == "long_period" || test == "reset_crossings")
@@ -2937,6 +3050,8 @@ module rx_cluster_tb;
     if (errors == 0)
       run_test(test);
     wait_cycles(4);
+    check_counter_probes();
+    print_latency_lines();
     if (errors == 0) begin
       $display("test %s: %0d flits checked (%0d flagged), %0d register transfers, %0d cycles", test, flits_total,
                flits_flagged, reg_transfers, cycle);
