@@ -60,9 +60,14 @@ top-slew2                   fe2af13   rx_cluster  sign-off    +19.2     0       
 signoff-run12               eebb6f7   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
 signoff-run12               eebb6f7   rx_cluster  sign-off    +19.2     0         +4.5      0      0       12,239
 top-holdgap1                eebb6f7   rx_cluster  routed      +15.0     0         +13.8     0      0       n/a
+tile-release0               ba67971   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
+views1                      833e105   both        views       (read-back of the views: 22 of 22 passed)
+clocks1                     6c14d26   both        clocks      (clock figures held to the models: 99 passed)
+items1                      5d3669c   rx_cluster  function    (bench 16 of 16, coverage, mutants 27/30 18/20)
+ci-time1                    ba67971   rx_cluster  function    (bench build 905 s; rolled loader 1,020 s)
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
-Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst. Run tile-root-flat
+Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst, release.rst. Run tile-root-flat
 was made on the flat root search, which was never committed. Runs tile-root-groups to top-ir6 were made
 on builds of the working tree around the commit named (top-newsize1 with the tiles' scan ports still on
 the east edge, top-t1 and top-ir6 with the top's ECO hold margin at 8 ps); runs/root-search.rst says
@@ -79,4 +84,8 @@ top-slew1 and top-slew2 are `--only` runs (runs/root-search.rst, section "The ti
 metal"). Run signoff-run12 is one `make signoff` from a fresh clone of commit eebb6f7 that ran to its
 end: SIGNOFF PASS at both levels and all of our own checks passed; top-holdgap1 is a query of the flow's
 timer on its build (runs/root-search.rst, section "Signed off from a fresh clone"). runs/signoff.csv
-holds the figures of the last recorded sign-off runs (signoff-run12), written by the sign-off command.
+holds the figures of the last recorded sign-off runs (signoff-run12), written by the sign-off command. Run tile-release0 is the tile's
+whole run under the release bars on signoff-run12's build; views1 and clocks1 are our own view and
+clock checks on copies of that build; items1 are sign-off's bench, coverage, mutant and fault checks
+and our own unit benches and proofs of the test items; ci-time1 times sign-off's bench build of the top
+(record "Hand-off and release").

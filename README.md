@@ -13,128 +13,90 @@ cluster crosses the macro through two register stages. The register port runs on
 
 The picture shows the routed top (657.1 x 328.6 um): the register strip at the west end, eight decoder
 tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the
-build of run signoff-run12 (commit eebb6f7, below).
+build of run signoff-run12.
 
 ## Status
 
 Signed off. `make signoff` from a fresh clone of commit eebb6f7 with an empty build folder (run
-signoff-run12, 3 h 12 min on this machine) rebuilt both levels to GDS and gave SIGNOFF PASS for the
-decoder tile (dec_tile, 26 checks passed, the lock compared) and for the top (rx_cluster, 29 checks
-passed, the lock compared), with nothing excused: signoff/pending is empty and has no 'tool:' row. Our
-own checks of that build all passed (7 of 7). Commit eebb6f7 changed no input of the layout after
-commit fe2af13, and the figures below come from signoff-run12 unless the row says otherwise (records
-in runs/root-search.rst, section "Signed off from a fresh clone"; the runs before it in the sections
-before that one).
-
-The layout behind it, in short: the decoder tile's pins grow over their own in-line metal in the tile's
-database (commit 62f8f89), so that its DEF, GDS and abstract carry the same pin, which ended the top's
-end-of-line markers at the tile pins (signoff-run8) and the opens of an abstract-only growth
-(signoff-run10); the top's route stage repairs slews and loads with scan_en and test_mode free, as
-sign-off reads them, and keeps both ports' trees as repaired (commit fe2af13), which ended the slew on
-one lane's test_mode pin (signoff-run11).
-
-The RTL is frozen again at commit e123b2f, outline 657.072 x 328.590 um (Plan of the receive cluster,
-section "RTL freeze").
+signoff-run12) gave SIGNOFF PASS for the decoder tile (dec_tile, 26 checks) and for the top
+(rx_cluster, 29 checks), each with its locked limits compared and nothing pending, and all of our own
+checks passed. Release 1.0 has not been made yet. The figures below come from signoff-run12 unless a row
+says otherwise; runs/ holds every run and the history of the layout.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +15.1 ps; top +19.2 ps (sign-off's slack check, both modes, all corners passed) | signoff-run12 |
-| hold at FF | 0 | tile +6.2 ps; top +4.5 ps (sign-off's slack check, all passed) | signoff-run12 |
-| flat timing across the levels | setup and hold met | function mode +14.1 / +8.9 ps, shift +341.8 / +11.4 ps | signoff-run12 (own flat timing) |
-| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top, 39 to error beat 0 in the tile, constant (bench) | signoff-run12 |
-| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches (400 in the tile vectors) | signoff-run12 |
-| pass-through latency | exactly 2 cycles | 2 (bench figure) | signoff-run12 |
-| cycles per codeword | 68 | 68 (bench figure) | signoff-run12 |
+| core clock, setup at SS | 711 ps | tile +15.1 ps; top +19.2 ps | signoff-run12 |
+| hold at FF | 0 | tile +6.2 ps; top +4.5 ps | signoff-run12 |
+| flat timing across the levels | setup and hold met | function mode +14.1 / +8.9 ps, shift +341.8 / +11.4 ps (own check) | signoff-run12 |
+| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top (bench) | signoff-run12 |
+| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches | signoff-run12 |
+| pass-through latency | exactly 2 cycles | 2 (bench) | signoff-run12 |
+| cycles per codeword | 68 | 68 (bench) | signoff-run12 |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (665,288 synthesized cells) | Plan, section "Size and lane count" |
 | tile cells | at most 86,000 synthesized | 76,772 | signoff-run12 |
-| tile utilization at start | 66% | 66.0% | signoff-run12 (own floorplan check) |
-| channels between tiles | at most 12 um | 10.260 um | signoff-run12 (own floorplan check) |
-| outline | 2:1, long edges north and south | 657.072 x 328.590 um | signoff-run12 (own floorplan check; sign-off's goals check) |
-| SLVT share | at most 28% | 0% at both levels | signoff-run12 (own SLVT check) |
-| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) | signoff-run12 (own floorplan check) |
-| power | (none stated) | tile 23.74 mW; top 334.99 mW with its tiles at their own run's figure | signoff-run12 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% VDD, 0.278% VSS; top 1.051% VDD, 1.234% VSS; summed 1.336% and 1.513% (own sum, pass) | signoff-run12 |
-| coverage | 90% of lines and branches | tile 100% lines, 98.9% branches; top 99.7% lines, 98.7% branches | signoff-run12 |
-| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20 (survivors 6, 13, 18; 92, 109); tile 100% | signoff-run12 |
-| crossings | synchronizers feed only their second stage | both levels pass | signoff-run12 |
-| electrical (slew, load) | Liberty's and the SDC's limits | both levels pass | signoff-run12 |
-| LVS | every pin on its net | both levels pass | signoff-run12 |
-| DRC, routing | the kit's deck; router and layout rules | both levels pass (deck on 36 of 147 and 436 of 2,178 windows) | signoff-run12 |
-
-`signoff/pending` is empty, and the runs behind each figure are in `runs/`. Known misses and weaknesses
-that sign-off does not judge:
-
-- Counter saturation (design review R8) is tested only in a unit bench of the lane counters
-  (`make counter-test`, which preloads the counters), not in the top bench, which cannot reach 2**32
-  events. One top mutant (a counter bit that needs 131,072 events) survives sign-off's draw.
-  Four other top mutants survive; each changes nothing that a port can see by the reasoning in the
-  design review (section "Surviving mutants"), which the checker did not prove.
-- The flow's own report after the top's ECO stage reads setup +15.0 ps and hold +13.8 ps, while
-  sign-off reads hold +4.5 ps at FF (signoff-run12): about 9 ps below the flow's, against about 3 ps on
-  earlier layouts. The difference is in one lane's capture clock: the flow's extraction and sign-off's
-  read the clock tree's nets differently (sign-off's 0.78 to 1.03 times the flow's capacitance between
-  the 10th and 90th percentile), so the skew between two branches can come out either way (run
-  top-holdgap1). The ECO's 14 ps hold margin covers it here; the flow does not use sign-off's extraction.
-- The top's electrical repair with the test ports free added about 1,000 buffers to the scan enable's
-  nets (2,380 kept in its tree); whether fewer would pass sign-off's slew limits was not studied.
-- CI does not meet its 30-minute aim: on a clean clone of commit eebb6f7 it passed in 2,677 s (45
-  minutes), at that commit's landing. The long lane is the top's function checks: the simulator build of the top bench (about 14
-  minutes of C++ compile, the bench's vector loader being its largest function) and then the build of
-  the mutated design for the mutants (about 25 minutes). A copy of the bench with the loader's loops kept
-  rolled passed sign-off's bench check, but its time could not be compared under equal load, so it was
-  not taken (runs/root-search.rst, section "The whole top run, alone on the machine").
-- Sign-off's DRC ran its deck on a sample of windows (the tile's 36 of 147 and the top's 436 of 2,178 in
-  run signoff-run12), and its
-  check of the tile's RTL against its netlist rests 1,545 of 8,615 compare points on 20,000 random cycles
-  rather than on a proof. Our own equivalence proofs cover both levels in full.
-- On the broken netlists of their self-test, the equivalence steps of both levels' RTL and of the tile's
-  routed netlist end with no verdict within their budgets (exit 2) rather than a found difference; that
-  is not a pass, and the self-test takes it as the miss it is.
-- The lane counters take their reset one cycle late, through a local register, so an event in the
-  first cycle after the reset ends would be dropped. The event sources are in reset then too, so no
-  count is lost by reasoning, but the top bench does not test it (found by the counters' unit bench).
-- The SRAM's power is only what its Liberty states, so the top's power and drop are estimates there.
-- The tile's fast-corner views read both of the kit's fast RVT simple-gate libraries, where the flow's
-  hold repair and sign-off read the earlier one; the two files' texts are identical, so the delays agree
-  (runs/root-search.rst, section "Signed off from a fresh clone").
-- Lock at AM_PERIOD 1,024 is tested in its best case (about 70,000 cycles), not its worst (about 139,000).
+| tile utilization at start | 66% | 66.0% (own check) | signoff-run12 |
+| channels between tiles | at most 12 um | 10.260 um (own check) | signoff-run12 |
+| outline | 2:1, long edges north and south; at most 215,908 um2 (top), 13,633 um2 (tile) | 657.072 x 328.590 um (215,907 um2); tile 67.5 x 201.96 um (13,632 um2) | signoff-run12 |
+| SLVT share | at most 28% | 0% at both levels (own check) | signoff-run12 |
+| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) (own check) | signoff-run12 |
+| power | (none stated) | tile 23.74 mW; top 334.99 mW | signoff-run12 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% / 0.278%; top 1.051% / 1.234%; summed 1.336% / 1.513% (own sum) | signoff-run12 |
+| coverage | 90% of lines and branches | tile 100% / 98.9%; top 99.7% / 98.7% | signoff-run12 |
+| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20; tile all | signoff-run12 |
+| crossings, electrical, LVS, DRC, routing | sign-off's checks | both levels pass (DRC on 36 of 147 and 436 of 2,178 windows) | signoff-run12 |
 
 ## Building
 
 Needed: the installed synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD (pictures), Verilator, Python 3.11, GNU make and jq, the ASAP7 kit with its flow platform under
+OpenROAD (pictures), KLayout, Verilator, SymbiYosys (`make mutant-formal`), Python 3.11, GNU make and jq, the ASAP7 kit with its flow platform under
 `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
-counts as signed off.
+counts as signed off. `.ci/run` installs what CI needs and runs `make ci`, the test command. `build/`
+is where every stage writes; a stage is redone only when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: the model's self-test and sign-off's function checks of each level (lock, design, bench, mutants, coverage); both levels synthesized, placed, routed and merged to GDS, with sign-off's early check of each placed level; then the flow's own final report of each routed level against `signoff/pending`, the equivalence of each routed netlist with its RTL, our floorplan, scan-shift and four-state checks, and the self-test of each of these |
-| `make signoff` | both levels rebuilt to GDS, one whole recorded sign-off run of the tile and then of the top (reports and output in `build/signoff/`), then our own checks (`own-checks`, `scan-shift`, `xcheck`, `equiv`, `floorplan-check`); fails on anything but SIGNOFF PASS or OPEN, and on any failing own check |
-| `make views` | the hand-off views of both levels in `build/views/LEVEL/`: GDS, LEF, netlist, Liberty and SPEF of each corner, SDC of each mode |
+| `make ci` | the test command: sign-off's function checks of both levels, the unit benches, both levels placed and routed to GDS with sign-off's early check, the flow's final reports, the equivalence proofs, our floorplan, scan-shift and four-state checks, and the self-test of each of our checks |
+| `make signoff` | both levels rebuilt to GDS, one whole recorded sign-off run of the tile and then of the top (`RELEASE=1` adds the release bars), then our own checks; fails on anything but SIGNOFF PASS or OPEN, and on any failing own check |
+| `make views`, `make views-check` | the hand-off views of both levels in `build/views/LEVEL/`, with the tile's stage report, the top's latency report and a manifest; then each view read back |
+| `make clock-figures`, `make clock-check` | clock insertion, skew, pin capacitance and transition of both levels at SS, TT and FF, held to the timing models |
 | `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
-| `make own-checks` | our checks of SLVT share, pass-through structure, tile stage slack, summed IR drop and flat timing |
-| `make equiv` | the proof of each level's routed netlist against its RTL, in two steps (`tools/README.rst`) |
-| `make scan-shift`, `make xcheck` | our scan shift and four-state simulations of the final netlists |
-| `make tile`, `make top` | one level to the furthest stage that the flow has |
-| `make floorplan-check` | the floorplan and scan targets of both placed levels |
+| `make own-checks`, `make equiv`, `make scan-shift`, `make xcheck`, `make floorplan-check` | our own checks of the routed levels |
+| `make counter-test`, `make front-test`, `make counter-probe` | the unit benches of the lane counters and the lane front, and the top bench with a probe in the lane counters |
+| `make mutant-proofs`, `make mutant-formal` | the proofs that the top's surviving mutants 6, 13, 92 and 109 are unreachable |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` |
 
-`.ci/run` installs what CI needs and runs `make ci`. `build/` is where every stage writes; a stage is
-redone only when the content of its inputs changes.
+## Open items
 
-## Layout of the repository
+What sign-off does not judge, and the known weaknesses:
 
-| folder | contents |
-|---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review |
-| `model/` | the reference model in Python, and the generator of the test vectors |
-| `rtl/` | the RTL: `tile/` for the decoder tile, `top/` for the cluster, `common/` for wrappers |
-| `models/` | our simulation model of the SRAM |
-| `tb/` | the testbenches of the tile and of the cluster |
-| `tests/` | the model's self-test and the vectors in `tests/cases/` |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement scripts by level |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `checks/` | our own checks of targets that sign-off does not measure |
-| `signoff/` | the sign-off configuration of each level, its locked limits and the open items |
-| `runs/` | the table of runs and a record of each run that decided something |
+- CI misses its 30-minute aim (46 minutes on a clean clone at the last landing that was measured). Its
+  long lane is sign-off's function check of the top: the simulator build of the top bench (905 s on
+  six cores, of which 788 s compile its test sequence, one function of about 204,000 lines) and the
+  mutated design for the mutants (about 25 minutes). A loader with its loops kept rolled was slower
+  (1,020 s), so it was not taken (run record "Hand-off and release", section "CI time").
+- Mutant 18 (a counter bit that needs 131,072 events) survives sign-off's draw of the top; the same
+  change is a sign-off fault that the lane counters' unit bench catches. Mutants 6, 13, 92 and 109 are
+  proved unreachable from reset, 6 by the equivalence checker and the other three only by the open
+  tools' property checker, since the equivalence checker ends them with no verdict; those proofs start
+  unreset registers at 0 and read the SRAM as 0 (design review, section "Surviving mutants").
+- The equivalence self-test's deep break (`make equiv-selftest-deep`) still ends with no verdict in
+  three of its four steps, which the self-test records as misses; the break at an output port, which CI
+  runs, is found in every step.
+- Lock at AM_PERIOD 1,024 from its worst start (139,268 cycles) is tested in the lane front's unit
+  bench (`make front-test`), not at the top, where it would add about 9 s to every bench pass of the
+  coverage and mutant checks. A false slice match at a lower offset would cost one more period, and no
+  test covers it.
+- An event in the first cycle after the core reset ends is checked by a probe in the lane counters,
+  which sign-off's bench may not hold (it reaches inside the design), so it runs in our own simulation
+  of every top bench run (`make counter-probe`): no event was lost.
+- The top's hold in the flow (+13.8 ps after its ECO) reads 9 ps above sign-off's (+4.5 ps): the flow's
+  extraction and sign-off's read the clock nets differently, and the ECO's 14 ps hold margin covers it.
+- Sign-off's DRC runs its deck on a sample of windows, and its check of the tile's RTL against its
+  netlist rests 1,545 of 8,615 compare points on random cycles; our own equivalence proofs cover both
+  levels in full.
+- The tile's timing model is up to 16.6 ps pessimistic against its netlist at in_data (SS, hold), which
+  we have not explained; the SRAM's power and timing come only from its typical model.
+- The clock figures are of function mode only, and the skew on timed paths is taken with the tiles as
+  timing models only (integration notes, section "Figures not yet measured").
+- The top's electrical repair with the test ports free added about 1,000 buffers to the scan enable's
+  tree, which was not studied further.
