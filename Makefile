@@ -264,14 +264,16 @@ signoff:
 
 signoff-layout: tile-routed top-routed
 
-# A release run (make signoff RELEASE=1) adds sign-off's release bars, under which nothing may be open
-SIGNOFF_BARS = $(if $(filter 1,$(RELEASE)),--release)
+# A release run (make signoff RELEASE=1) takes sign-off's release bars, under which nothing may be open
+# and the main figures are compared with runs/signoff.csv; sign-off writes that record only in a run
+# without them
+SIGNOFF_BARS = $(if $(filter 1,$(RELEASE)),--release,--record)
 
 # $(call whole_run,LEVEL)
 define whole_run
 	$(call signoff_guard,$(1))
 	@mkdir -p $(BUILD)/signoff
-	{ signoff run signoff/$(1).toml --record $(SIGNOFF_BARS) --out $(BUILD)/signoff/$(1); echo $$? > $(BUILD)/signoff/$(1).status; } 2>&1 \
+	{ signoff run signoff/$(1).toml $(SIGNOFF_BARS) --out $(BUILD)/signoff/$(1); echo $$? > $(BUILD)/signoff/$(1).status; } 2>&1 \
 	  | tee $(BUILD)/signoff/$(1).log
 	@verdict="$$(tail -n 1 $(BUILD)/signoff/$(1).log)"; \
 	if [ "$$(cat $(BUILD)/signoff/$(1).status)" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PASS|OPEN) '; then \

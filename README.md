@@ -56,7 +56,7 @@ is where every stage writes; a stage is redone only when the content of its inpu
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks of both levels, the unit benches, both levels placed and routed to GDS with sign-off's early check, the flow's final reports, the equivalence proofs, our floorplan, scan-shift and four-state checks, and the self-test of each of our checks |
-| `make signoff` | both levels rebuilt to GDS, one whole recorded sign-off run of the tile and then of the top (`RELEASE=1` adds the release bars), then our own checks; fails on anything but SIGNOFF PASS or OPEN, and on any failing own check |
+| `make signoff` | both levels rebuilt to GDS, one whole recorded sign-off run of the tile and then of the top (with `RELEASE=1`, under the release bars, compared with the record instead), then our own checks; fails on anything but SIGNOFF PASS or OPEN, and on any failing own check |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/LEVEL/`, with the tile's stage report, the top's latency report and a manifest; then each view read back |
 | `make clock-figures`, `make clock-check` | clock insertion, skew, pin capacitance and transition of both levels at SS, TT and FF, held to the timing models |
 | `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
