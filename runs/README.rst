@@ -65,6 +65,8 @@ views1                      833e105   both        views       (read-back of the 
 clocks1                     6c14d26   both        clocks      (clock figures held to the models: 99 passed)
 items1                      5d3669c   rx_cluster  function    (bench 16 of 16, coverage, mutants 27/30 18/20)
 ci-time1                    ba67971   rx_cluster  function    (bench build 905 s; rolled loader 1,020 s)
+release-attempt1            f51450e   both        sign-off    (SIGNOFF ERROR at both levels: --record refused beside --release)
+ci15                        f51450e   both        CI          (make ci passed in 51 minutes)
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst, release.rst. Run tile-root-flat
@@ -88,4 +90,6 @@ holds the figures of the last recorded sign-off runs (signoff-run12), written by
 whole run under the release bars on signoff-run12's build; views1 and clocks1 are our own view and
 clock checks on copies of that build; items1 are sign-off's bench, coverage, mutant and fault checks
 and our own unit benches and proofs of the test items; ci-time1 times sign-off's bench build of the top
-(record "Hand-off and release").
+(record "Hand-off and release"). Run release-attempt1 was the first `make signoff RELEASE=1` from a fresh
+clone, which sign-off ended at once at both levels because a release may not write the record; ci15 is
+a clean-clone CI run beside it.

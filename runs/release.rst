@@ -139,3 +139,28 @@ not by the loader (369 s, built beside it); rolled, the loader landed in the sam
 sequence, and the two were built one after the other. Keeping the tasks out of line was refused by the
 simulator (external variables referenced). Sign-off's coverage check takes 1,300 s beside the bench
 build and the mutants 2,418 s, about 25 minutes of it the mutated design's build.
+
+A clean-clone CI run of commit f51450e (run ci15) passed in 51 minutes while the first hour of the
+release run shared the machine. Its three lanes: the top's function check from 16:31 to 17:17 UTC
+(design 24 s, bench 972 s, coverage 1,180 s beside it, mutants 2,799 s from the start), which holds
+CI's time; the tile's function check, the unit benches and the model's self-test (about 4 minutes);
+and both levels' layouts (the tile's stages 221 s, the top's 342 s) with the early checks, the flow's
+reports, the equivalence proofs and self-tests, the scan and four-state simulations and the floorplan
+checks, done before 16:45. The 30-minute aim would need the mutated design's build, about 25 minutes
+after the bench's own, to shrink or to start beside the bench build; we did not find a way within
+sign-off's configuration.
+
+The first release attempt (run release-attempt1)
+-----------------------------------------------
+
+The first `make signoff RELEASE=1`, from a fresh clone of commit f51450e with an empty build folder,
+rebuilt both levels and then stopped at once at both levels:
+
+::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release compares its main figures with runs/signoff.csv and may not write them, so make signoff
+now passes --release without --record (commit ba97d94). The record of signoff-run12 stands: the
+layout is the same, and the bench changes since leave the top's recorded figures (68 cycles per
+codeword, decode latency 44, pass-through 2) as they were.

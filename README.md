@@ -69,10 +69,11 @@ is where every stage writes; a stage is redone only when the content of its inpu
 
 What sign-off does not judge, and the known weaknesses:
 
-- CI misses its 30-minute aim (46 minutes on a clean clone at the last landing that was measured). Its
-  long lane is sign-off's function check of the top: the simulator build of the top bench (905 s on
-  six cores, of which 788 s compile its test sequence, one function of about 204,000 lines) and the
-  mutated design for the mutants (about 25 minutes). A loader with its loops kept rolled was slower
+- CI misses its 30-minute aim: a clean clone of commit f51450e passed in 51 minutes beside the first
+  hour of the release run (run ci15). Its long lane is sign-off's function check of the top (47
+  minutes): the simulator build of the top bench (972 s; 788 s of it, timed alone on six cores, compile
+  its test sequence, one function of about 204,000 lines) and then the mutants (2,799 s from the
+  start, about 25 minutes of it the mutated design's build). The other two lanes end within 14 minutes. A loader with its loops kept rolled was slower
   (1,020 s), so it was not taken (run record "Hand-off and release", section "CI time").
 - Mutant 18 (a counter bit that needs 131,072 events) survives sign-off's draw of the top; the same
   change is a sign-off fault that the lane counters' unit bench catches. Mutants 6, 13, 92 and 109 are
