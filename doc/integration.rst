@@ -45,7 +45,7 @@ pin's name, layer and place (within 2 nm), and each timing model is compared wit
 from the level's netlist and SPEF on every port arc at SS, TT and FF. A model may be pessimistic by
 up to 20 ps and optimistic by at most 2 ps, since more would hide a violation from the level above.
 ``make views-selftest`` breaks one copy of each kind of view and sees the check fail. On the build of
-run signoff-run12 the models came out as follows (model less netlist, in slack, so a negative figure is
+run release1 the models came out as follows (model less netlist, in slack, so a negative figure is
 pessimistic; never optimistic by more than 0.5 ps at a judged port):
 
 ======  ============  ============  ============  ============
@@ -59,7 +59,7 @@ FF      -1.5 ps       -3.4 ps       -5.4 ps       -9.0 ps
 The tile's larger figures are all at in_data, and fall with the corner in proportion to the clock
 insertion there, which points to the derate inside the model; we have not shown that this is the cause.
 
-Here is the stage report of that build:
+Here is the stage report of that build (nine of its 15 stages, all of which pass):
 
 ::
 
@@ -73,6 +73,23 @@ Here is the stage report of that build:
     chien_evaluation         403           32.8  39
     inverse                  171           21.3  40
     verdict_and_output        88           72.6  41
+
+The latency report of the same run gathers the top bench's 12 runs in sign-off's bench check:
+
+::
+
+    path            codewords  least  greatest
+    lane 0                803     44        44
+    lane 1                658     44        44
+    lane 2                672     44        44
+    lane 3                688     44        44
+    lane 4                682     44        44
+    lane 5                657     44        44
+    lane 6                674     44        44
+    lane 7                685     44        44
+
+    path            transfers  least  greatest
+    pass-through       232933      2         2
 
 In the tile, each signal pin's shape covers the pin net's own metal that continues it in line on its
 layer and at its width, so six pins (clk, in_data[31], in_data[74] and in_data[76] on M5, scan_en and
@@ -203,16 +220,16 @@ rail (the list is written by the power grid stage to build/rx_cluster/power_sour
 =============================================  ====================  ===============================
 figure                                         value                 run
 =============================================  ====================  ===============================
-power, workload at TT, 0.711 ns                334.99 mW             signoff-run12
-current per rail                               479 mA                signoff-run12, at 0.7 V
-mean current per pad, either rail              3.7 mA                signoff-run12, 128 pads a rail
-power of one tile                              23.74 mW              signoff-run12
-static drop in the tile, VDD and VSS           0.285%, 0.278%        signoff-run12
-static drop at the top, VDD and VSS            1.051%, 1.234%        signoff-run12
-sum of both levels, VDD and VSS                1.336%, 1.513%        own sum, signoff-run12
+power, workload at TT, 0.711 ns                334.99 mW             release1
+current per rail                               479 mA                release1, at 0.7 V
+mean current per pad, either rail              3.7 mA                release1, 128 pads a rail
+power of one tile                              23.74 mW              release1
+static drop in the tile, VDD and VSS           0.285%, 0.278%        release1
+static drop at the top, VDD and VSS            1.051%, 1.234%        release1
+sum of both levels, VDD and VSS                1.336%, 1.513%        own sum, release1
 =============================================  ====================  ===============================
 
-These figures come from the whole sign-off runs of the signed-off layout (run signoff-run12), whose
+These figures come from the whole sign-off runs of the released layout (run release1), whose
 power and drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own
 run. The power includes the SRAMs at what their model states, which is an estimate, and the
 requirement's drop budget assumes 3 mW for each SRAM.
@@ -273,7 +290,7 @@ whose own delay is left out), the delays carry no derate, and skew is the greate
 least. ``make clock-figures`` takes them from the routed databases and SPEF, and ``make clock-check``
 holds them to the timing models (clock pin capacitance, clock tree paths within 1 ps, and the
 clock-to-output, setup and hold arcs moving with the insertion). Figures from the build of run
-signoff-run12.
+release1.
 
 ==========  ========  ======  ===============  ===============  ==========  ===================
 level       clock     corner  least (ps)       greatest (ps)    skew (ps)   pin transition (ps)
@@ -372,19 +389,20 @@ What rests on estimates
 - The power and the drop come from a simulated workload without cell delays, so glitch power is left
   out, and from the extraction of the kit's one set of rules at every corner.
 - Sign-off's DRC runs its deck on a share of the windows: 436 of the top's 2,178 and 36 of the tile's
-  147 in run signoff-run12.
+  147 in run release1.
 
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in one `make signoff` from a fresh clone of commit eebb6f7 (run
-signoff-run12): the tile with 26 checks passed (setup +15.1 ps, hold +6.2 ps), the macro with 29
-(setup +19.2 ps at SS, hold +4.5 ps at FF), each with its locked limits compared, and nothing listed as
-pending. What sign-off does not cover here:
+The macro is released as 1.0 from commit ba97d94. Both levels give SIGNOFF PASS under sign-off's
+release bars in one ``make signoff RELEASE=1`` from a fresh clone of that commit (run release1): the
+tile with 28 checks passed (setup +15.1 ps, hold +6.2 ps), the macro with 31 (setup +19.2 ps at SS,
+hold +4.5 ps at FF, the outline goals met), each with its locked limits and the record compared, and
+nothing listed as pending. What sign-off does not cover here:
 
 - Flat timing across both levels is our own check only, since sign-off times the top with the tile's
   timing model. It gives setup +14.1 ps and hold +8.9 ps in function mode, and +341.8 ps and +11.4 ps in
-  shift mode (run signoff-run12).
+  shift mode (run release1).
 - The SRAM's inside: no layout, a typical timing view and the power its model states (What rests on
   estimates).
 - DRC on a sample of windows, and an LVS that traces metal to pins with no device extraction, as the

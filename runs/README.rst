@@ -67,6 +67,8 @@ items1                      5d3669c   rx_cluster  function    (bench 16 of 16, c
 ci-time1                    ba67971   rx_cluster  function    (bench build 905 s; rolled loader 1,020 s)
 release-attempt1            f51450e   both        sign-off    (SIGNOFF ERROR at both levels: --record refused beside --release)
 ci15                        f51450e   both        CI          (make ci passed in 51 minutes)
+release1                    ba97d94   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
+release1                    ba97d94   rx_cluster  sign-off    +19.2     0         +4.5      0      0       12,239
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst, release.rst. Run tile-root-flat
@@ -92,4 +94,6 @@ clock checks on copies of that build; items1 are sign-off's bench, coverage, mut
 and our own unit benches and proofs of the test items; ci-time1 times sign-off's bench build of the top
 (record "Hand-off and release"). Run release-attempt1 was the first `make signoff RELEASE=1` from a fresh
 clone, which sign-off ended at once at both levels because a release may not write the record; ci15 is
-a clean-clone CI run beside it.
+a clean-clone CI run beside it. Run release1 is release 1.0: `make signoff RELEASE=1` from a fresh
+clone of commit ba97d94 with an empty build folder, SIGNOFF PASS under the release bars at both levels,
+then `make views`, `make views-check`, `make clock-figures` and `make clock-check` on its build.

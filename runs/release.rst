@@ -164,3 +164,38 @@ A release compares its main figures with runs/signoff.csv and may not write them
 now passes --release without --record (commit ba97d94). The record of signoff-run12 stands: the
 layout is the same, and the bench changes since leave the top's recorded figures (68 cycles per
 codeword, decode latency 44, pass-through 2) as they were.
+
+Release 1.0 (run release1)
+--------------------------
+
+Run release1 is ``make signoff RELEASE=1`` in a fresh clone of commit ba97d94 with an empty build
+folder, from 16:52 to 19:45 UTC (2 h 53 min), with a CI run of commit f51450e beside it for its first
+51 minutes. Both levels were rebuilt to GDS; the final DEF, GDS, netlist and SPEF of both levels are
+byte for byte those of run signoff-run12. Under the release bars:
+
+::
+
+    SIGNOFF PASS dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 2960 s   (survivors 6, 13, 18; 92, 109)
+    PASS  drc          3 of 3 items passed, 4840 s   (436 of 2178 windows)
+    PASS  ir           2 of 2 items passed, 8169 s   (1.0509% VDD, 1.2344% VSS)
+    PASS  routing      6 of 6 items passed, 8664 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 2 s      (the command exited with 2 and printed 'FAIL lane_counters_tb')
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rx_cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+    make signoff: 7 passed, 0 failed
+
+The figures equal signoff-run12's: tile setup +15.1 ps and hold +6.2 ps, top +19.2 ps at SS and
++4.5 ps at FF, power 23.74 and 334.99 mW, drop 0.285% / 0.278% and 1.051% / 1.234% (summed 1.336% /
+1.513%), flat timing +14.1 / +8.9 ps in function mode and +341.8 / +11.4 ps in shift mode, coverage
+of the top 99.7% of lines and 98.7% of branches, mutants 27 of 30 and 18 of 20. The top's goals are the
+outline (215,907 um2 against at most 215,908) and the bench figures of the limits; the record check
+compared the run's main figures with those that signoff-run12 wrote. The faults check copied the
+project without 78 built files of over 1 MB, which the fault's unit bench does not read.
+
+On the same build, ``make views`` wrote 23 views, the latency report (5,519 flit codewords over the
+eight lanes, each 44 cycles; 232,933 pass-through transfers, each 2 cycles) and the manifest;
+``make views-check`` passed 22 of 22 steps with the model differences of run views1 to the hundredth
+of a picosecond; ``make clock-figures`` and ``make clock-check`` (tile 33, top 66 passed) gave the
+figures of run clocks1. The layout pictures were drawn again from this build.

@@ -13,37 +13,40 @@ cluster crosses the macro through two register stages. The register port runs on
 
 The picture shows the routed top (657.1 x 328.6 um): the register strip at the west end, eight decoder
 tiles in one row with a channel beside each, and the lanes' SRAMs north of them. It comes from the
-build of run signoff-run12.
+build of run release1.
 
 ## Status
 
-Signed off. `make signoff` from a fresh clone of commit eebb6f7 with an empty build folder (run
-signoff-run12) gave SIGNOFF PASS for the decoder tile (dec_tile, 26 checks) and for the top
-(rx_cluster, 29 checks), each with its locked limits compared and nothing pending, and all of our own
-checks passed. Release 1.0 has not been made yet. The figures below come from signoff-run12 unless a row
-says otherwise; runs/ holds every run and the history of the layout.
+**Release 1.0: commit ba97d94, run release1.** `make signoff RELEASE=1` from a fresh clone of that
+commit with an empty build folder gave SIGNOFF PASS under sign-off's release bars for the decoder tile
+(dec_tile, 28 checks) and for the top (rx_cluster, 31 checks, among them the outline goals and the
+fault that plants mutant 18 in the lane counters), each with its locked limits and the record
+compared, and nothing pending. All of our own checks passed (7 of 7), and `make views` and
+`make views-check` on the same build passed. The layout is byte for byte that of run signoff-run12.
+The figures below come from release1 unless a row says otherwise; runs/ holds every run and the
+history of the layout, and the Integration notes for the receive cluster are the guide to the hand-off.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 711 ps | tile +15.1 ps; top +19.2 ps | signoff-run12 |
-| hold at FF | 0 | tile +6.2 ps; top +4.5 ps | signoff-run12 |
-| flat timing across the levels | setup and hold met | function mode +14.1 / +8.9 ps, shift +341.8 / +11.4 ps (own check) | signoff-run12 |
-| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top (bench) | signoff-run12 |
-| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches | signoff-run12 |
-| pass-through latency | exactly 2 cycles | 2 (bench) | signoff-run12 |
-| cycles per codeword | 68 | 68 (bench) | signoff-run12 |
+| core clock, setup at SS | 711 ps | tile +15.1 ps; top +19.2 ps | release1 |
+| hold at FF | 0 | tile +6.2 ps; top +4.5 ps | release1 |
+| flat timing across the levels | setup and hold met | function mode +14.1 / +8.9 ps, shift +341.8 / +11.4 ps (own check) | release1 |
+| decode latency | at most 44 cycles, constant | 44 on every flit codeword at the top (bench) | release1 |
+| uncorrectable codewords | leave unchanged and flagged | every flagged codeword unchanged in both benches | release1 |
+| pass-through latency | exactly 2 cycles | 2 (bench) | release1 |
+| cycles per codeword | 68 | 68 (bench) | release1 |
 | lanes | 8 to 12, nearest 320,000 placed cells | 8 (665,288 synthesized cells) | Plan, section "Size and lane count" |
-| tile cells | at most 86,000 synthesized | 76,772 | signoff-run12 |
-| tile utilization at start | 66% | 66.0% (own check) | signoff-run12 |
-| channels between tiles | at most 12 um | 10.260 um (own check) | signoff-run12 |
-| outline | 2:1, long edges north and south; at most 215,908 um2 (top), 13,633 um2 (tile) | 657.072 x 328.590 um (215,907 um2); tile 67.5 x 201.96 um (13,632 um2) | signoff-run12 |
-| SLVT share | at most 28% | 0% at both levels (own check) | signoff-run12 |
-| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) (own check) | signoff-run12 |
-| power | (none stated) | tile 23.74 mW; top 334.99 mW | signoff-run12 |
-| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% / 0.278%; top 1.051% / 1.234%; summed 1.336% / 1.513% (own sum) | signoff-run12 |
-| coverage | 90% of lines and branches | tile 100% / 98.9%; top 99.7% / 98.7% | signoff-run12 |
-| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20; tile all | signoff-run12 |
-| crossings, electrical, LVS, DRC, routing | sign-off's checks | both levels pass (DRC on 36 of 147 and 436 of 2,178 windows) | signoff-run12 |
+| tile cells | at most 86,000 synthesized | 76,772 | release1 |
+| tile utilization at start | 66% | 66.0% (own check) | release1 |
+| channels between tiles | at most 12 um | 10.260 um (own check) | release1 |
+| outline | 2:1, long edges north and south; at most 215,908 um2 (top), 13,633 um2 (tile) | 657.072 x 328.590 um (215,907 um2); tile 67.5 x 201.96 um (13,632 um2) | release1 |
+| SLVT share | at most 28% | 0% at both levels (own check) | release1 |
+| scan chains | at most about 1,000 flops | longest 917 (40 chains, 35,863 flops) (own check) | release1 |
+| power | (none stated) | tile 23.74 mW; top 334.99 mW | release1 |
+| static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.285% / 0.278%; top 1.051% / 1.234%; summed 1.336% / 1.513% (own sum) | release1 |
+| coverage | 90% of lines and branches | tile 100% / 98.9%; top 99.7% / 98.7% | release1 |
+| mutants | 26 of 30 all, 14 of 20 control | top 27 of 30 and 18 of 20; tile all | release1 |
+| crossings, electrical, LVS, DRC, routing | sign-off's checks | both levels pass (DRC on 36 of 147 and 436 of 2,178 windows) | release1 |
 
 ## Building
 
