@@ -69,6 +69,7 @@ release-attempt1            f51450e   both        sign-off    (SIGNOFF ERROR at 
 ci15                        f51450e   both        CI          (make ci passed in 51 minutes)
 release1                    ba97d94   dec_tile    sign-off    +15.1     0         +6.2      0      0       9,529
 release1                    ba97d94   rx_cluster  sign-off    +19.2     0         +4.5      0      0       12,239
+ci16                        c12e161   both        CI          (make ci passed in 41 minutes, machine idle)
 ==========================  ========  ==========  ==========  ========  ========  ========  =====  ======  ========
 
 Records: first-synthesis.rst, first-placement.rst, back-end.rst, root-search.rst, release.rst. Run tile-root-flat

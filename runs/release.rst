@@ -150,6 +150,11 @@ checks, done before 16:45. The 30-minute aim would need the mutated design's bui
 after the bench's own, to shrink or to start beside the bench build; we did not find a way within
 sign-off's configuration.
 
+A second clean-clone CI run, of commit c12e161 on an otherwise idle machine (run ci16), passed in 41
+minutes. The top's function check ran from 20:10 to 20:49 UTC (design 20 s, bench 825 s, coverage
+974 s beside it, mutants 2,334 s from the start) and again held CI's time; the layout lane with its
+checks ended by 20:16.
+
 The first release attempt (run release-attempt1)
 -----------------------------------------------
 

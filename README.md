@@ -72,17 +72,18 @@ is where every stage writes; a stage is redone only when the content of its inpu
 
 What sign-off does not judge, and the known weaknesses:
 
-- CI misses its 30-minute aim: a clean clone of commit f51450e passed in 51 minutes beside the first
-  hour of the release run (run ci15). Its long lane is sign-off's function check of the top (47
-  minutes): the simulator build of the top bench (972 s; 788 s of it, timed alone on six cores, compile
-  its test sequence, one function of about 204,000 lines) and then the mutants (2,799 s from the
-  start, about 25 minutes of it the mutated design's build). The other two lanes end within 14 minutes. A loader with its loops kept rolled was slower
-  (1,020 s), so it was not taken (run record "Hand-off and release", section "CI time").
+- CI misses its 30-minute aim: a clean clone of commit c12e161 passed in 41 minutes on an otherwise
+  idle machine (run ci16). Its long lane is sign-off's function check of the top (39 minutes): the
+  simulator build and runs of the top bench (825 s, most of it the C++ build of the bench's test
+  sequence, one function of about 204,000 lines) and then the mutants (2,334 s from the start, about
+  25 minutes of it the mutated design's build). The other two lanes end within 9 minutes. A loader
+  with its loops kept rolled was slower (1,020 s against 905 s for the bench check), so it was not
+  taken (run record "Hand-off and release", section "CI time").
 - Mutant 18 (a counter bit that needs 131,072 events) survives sign-off's draw of the top; the same
   change is a sign-off fault that the lane counters' unit bench catches. Mutants 6, 13, 92 and 109 are
   proved unreachable from reset, 6 by the equivalence checker and the other three only by the open
   tools' property checker, since the equivalence checker ends them with no verdict; those proofs start
-  unreset registers at 0 and read the SRAM as 0 (design review, section "Surviving mutants").
+  unreset registers at 0 and read the SRAM as 0 (Design review, section "Surviving mutants").
 - The equivalence self-test's deep break (`make equiv-selftest-deep`) still ends with no verdict in
   three of its four steps, which the self-test records as misses; the break at an output port, which CI
   runs, is found in every step.
@@ -101,6 +102,6 @@ What sign-off does not judge, and the known weaknesses:
 - The tile's timing model is up to 16.6 ps pessimistic against its netlist at in_data (SS, hold), which
   we have not explained; the SRAM's power and timing come only from its typical model.
 - The clock figures are of function mode only, and the skew on timed paths is taken with the tiles as
-  timing models only (integration notes, section "Figures not yet measured").
+  timing models only (Integration notes for the receive cluster, section "Figures not yet measured").
 - The top's electrical repair with the test ports free added about 1,000 buffers to the scan enable's
   tree, which was not studied further.
