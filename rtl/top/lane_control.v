@@ -1,9 +1,12 @@
 // Enable and disable sequencing of one lane, with the lane's clock gate.
 // A lane to be disabled first waits until no flit is in progress, then is held
 // in reset for eight cycles with its clock running before the clock
-// stops. An enabled lane gets its clock back with the reset held for the same
-// time. Until the first bundle arrives after the core reset the lane counts as
-// enabled, so it runs and stays in search.
+// stops. While the clock is stopped the lane reset is released, so that no
+// gate of the lane is held open by it: the tile's gate closes one cycle after
+// the lane's, once its reset copies have taken the release. An enabled lane gets
+// its clock back with the reset held for eight cycles. Until the first bundle
+// arrives after the core reset the lane counts as enabled, so it runs and stays
+// in search.
 module lane_control (
     input  wire clk,
     input  wire rst_n,
@@ -85,7 +88,7 @@ module lane_control (
                 reset_count <= reset_count + 3'd1;
             end
             clock_on <= state_next != OFF;
-            lane_rst_n <= (state_next == RUN) || (state_next == DRAIN);
+            lane_rst_n <= (state_next == RUN) || (state_next == DRAIN) || (state_next == OFF);
         end
     end
 
