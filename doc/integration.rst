@@ -229,10 +229,10 @@ static drop at the top, VDD and VSS            1.051%, 1.234%        release1
 sum of both levels, VDD and VSS                1.336%, 1.513%        own sum, release1
 =============================================  ====================  ===============================
 
-These figures come from the whole sign-off runs of the released layout (run release1), whose
-power and drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own
-run. The power includes the SRAMs at what their model states, which is an estimate, and the
-requirement's drop budget assumes 3 mW for each SRAM.
+These figures come from the whole sign-off runs of the released layout (run release1), whose power and
+drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own run.
+The power includes the SRAMs at what their model states, which is an estimate, and the requirement's drop
+budget assumes 3 mW for each SRAM.
 
 The drop the chip may add. The requirement allows 3% per rail, shared as 1% in the tile and 2% at the
 top, with ideal supplies at the bumps. The analysis above therefore stops at the bumps, and any drop of
@@ -332,14 +332,14 @@ Reset and programming
 ---------------------
 
 Both resets are asynchronous and active low, and each is taken through a two-stage synchronizer into a
-synchronous reset, so both clocks must run while a reset is held. The pass-through has no reset and passes data through every
-reset. A typical bring-up is:
+synchronous reset, so both clocks must run while a reset is held. The pass-through has no reset and passes
+data through every reset. A typical bring-up is:
 
 1. Start clk and reg_clk, and hold rst_n and reg_rst_n low for at least the minimum length that the
    Interface of the receive cluster gives (section "Resets"). They may be released in either order.
 2. Wait until STATUS (0x003) reads CORE_IN_RESET = 0 and CONFIG_APPLIED = 1. The core then runs with the
-   reset values: every lane enabled and AM_PERIOD = 4. An access may start in the first reg_clk cycle
-   after the register port's reset ends.
+   reset values: every lane enabled and AM_PERIOD = 4. The Interface, section "Resets", says when the
+   first access may start.
 3. Write AM_PERIOD (0x002) with the far end's marker period, and LANE_ENABLE (0x001) with the lanes in
    use. After each write CONFIG_APPLIED falls, and it rises again once the core has taken both values.
 4. Let the SerDes deliver a beat on every cycle (rx_valid high). A clean lane locks at the second marker
@@ -349,16 +349,17 @@ reset. A typical bring-up is:
 5. Read the counters at 0x100 + 8l + n as needed. Each read clears the counter.
 
 Both ends of a link must use the same AM_PERIOD, because a lane cannot tell a marker from a flit that
-carries the same bits. A lane is disabled by clearing its LANE_ENABLE bit, and it stops at the next flit
-boundary (Interface, section "Lane enable and disable"). A gap in rx_valid while a lane is locked returns
-that lane to search.
+carries the same bits, and flit data must never imitate the marker as the Plan of the receive cluster
+describes (section "Lock"). A lane is disabled by clearing its LANE_ENABLE bit, and it stops at the next
+flit boundary (Interface, section "Lane enable and disable"). A gap in rx_valid while a lane is locked
+returns that lane to search.
 
 Test interface
 --------------
 
 The macro is full scan. Every flip-flop is a kit scan flip-flop, except the pass-through's 2,560 flops,
-which are on no chain. In shift mode scan_en and test_mode are high and both clocks run at 5 ns, and test_mode
-opens every clock gate. In function mode both are held low.
+which are on no chain. In shift mode scan_en and test_mode are high and both clocks run at 5 ns, and
+test_mode opens every clock gate. In function mode both are held low.
 
 The number of chains is SCAN_CHAINS, which the Interface of the receive cluster gives as a function of
 LANES (section "Ports of the cluster"). Each tile has four chains, and scan_in[4l+k] heads the top

@@ -58,11 +58,12 @@ Flit outputs
 ------------
 
 Each codeword that gives a flit gives exactly 64 flit beats, with ``flit_valid`` high on each. Flit beat
-``j`` is bits ``20+80j`` to ``99+80j`` of the corrected codeword, with ``flit_data[80l + 79 - i]`` carrying
-bit ``20+80j+i``. ``flit_sof`` is high with beat 0, and ``flit_header`` then holds codeword bits 0 to 19
-(``flit_header[20l + 19 - i]`` is bit ``i``). ``flit_uncorrectable`` is high only with beat 63, and only when
-the codeword is flagged uncorrectable. ``flit_header`` holds its value between flits, and ``flit_data`` is
-zero while ``flit_valid`` is low.
+``j`` is bits ``20+80j`` to ``99+80j`` of the corrected codeword, with ``flit_data[80l + 79 - i]``
+carrying bit ``20+80j+i``. ``flit_sof`` is high with beat 0, and ``flit_header`` then holds codeword bits
+0 to 19 (``flit_header[20l + 19 - i]`` is bit ``i``). ``flit_uncorrectable`` is high only with beat 63,
+and only when the codeword is flagged uncorrectable. ``flit_header`` holds its value between flits, and
+the lane's reset, from a disable or the core reset, clears it to zero. ``flit_data`` is zero while
+``flit_valid`` is low.
 
 If the last beat of a codeword is on ``rx_data`` in cycle 0, flit beats 0 to 62 leave in cycles 44 to 106,
 and beat 63 leaves in cycle 110, with the uncorrectable flag. The decode latency is therefore 44 cycles for
@@ -81,7 +82,9 @@ differs from its register length, or the length exceeds 15), or when the error l
 distinct roots among the 544 positions other than the register length. Both are decided before the
 codeword's first beat leaves, so every uncorrectable codeword leaves exactly as it was received, with
 flit_uncorrectable set on beat 63. As a flit codeword it adds 1 to UNCORRECTABLE and nothing to the other
-counters. The reference model gives the exact output in every case.
+counters. The reference model gives the exact output in every case. As with any decoder of a code with
+distance 31, a received word with more than 15 symbol errors that lies within 15 symbols of another
+codeword passes both tests and is decoded to that codeword, unflagged, with up to 15 corrections.
 
 Pass-through
 ------------
@@ -108,8 +111,9 @@ while the core is in reset, until the core is out of reset and the read has been
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Unmapped addresses read as zero, and writes to them or to read-only
-registers are acknowledged and have no effect.
+Addresses are word addresses. Unmapped addresses read as zero, and writes to them, to read-only
+registers or to counters are acknowledged and have no effect. Bits outside the listed fields read as zero
+and are ignored on a write.
 
 ==============  ============  ======  ===========  ===================================================
 address         name          access  reset        fields
@@ -149,10 +153,10 @@ n    name                    counts
 ===  ======================  ===========================================================================
 
 A counter is updated one core cycle after its event: for counters 0 to 2 the event is the codeword's
-status, known in the cycle in which its flit beat 63 leaves. A read of a counter takes a snapshot in one core cycle: the value
-read is the counter's value before that cycle, and the counter then holds only the increment of that cycle.
-No count is lost when a snapshot and an increment meet. A read of a counter whose lane is disabled returns
-its value as usual; a lane's counters are cleared only by the core reset.
+status, known in the cycle in which its flit beat 63 leaves. A read of a counter takes a snapshot in one
+core cycle: the value read is the counter's value before that cycle, and the counter then holds only the
+increment of that cycle. No count is lost when a snapshot and an increment meet. A read of a counter whose
+lane is disabled returns its value as usual; a lane's counters are cleared only by the core reset.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -207,11 +211,12 @@ both                Both domains start from their reset values; the lanes stay i
                     until the first bundle arrives.
 ==================  ===========================================================================
 
-An access may start in the first cycle after the register port's reset ends. A write then is
-acknowledged as usual, and its value is sent after the reset-value bundle. A request open when reg_rst_n
-falls must be held until the register port is in reset, two reg_clk edges later: reg_ack can still rise
-once at those edges, and a requester that has already dropped reg_req must ignore it. The pass-through keeps passing
-data through every reset.
+An access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. A request that is raised
+while the register port is still in reset, or held from before the reset, is taken as a new request once
+the port is out of reset. A write then is acknowledged as usual, and its value is sent after the
+reset-value bundle. A request open when reg_rst_n falls must be held until the register port is in reset,
+two reg_clk edges later: reg_ack can still rise once at those edges, and a requester that has already
+dropped reg_req must ignore it. The pass-through keeps passing data through every reset.
 
 Test ports
 ----------

@@ -57,13 +57,14 @@ Each lane has three lock states: search, confirm and locked.
 In search, every cycle with a valid beat checks all 80 offsets of the two-beat window for an exact match of
 the marker's first 16 bits. The lowest offset that matches becomes the candidate, and the whole aligned
 beat at that offset is then compared with the marker, three cycles after the window was searched. At most 4
-of its 80 bits may differ. A
-candidate that passes makes that beat beat 0 of a codeword and moves the lane to confirm.
+of its 80 bits may differ. A cycle with ``rx_valid`` low in those three cycles cancels the candidate. A
+candidate that passes makes that beat beat 0 of a codeword and moves the lane to confirm. A window
+searched just before a verdict drops lock may become the new candidate.
 
-In confirm, the lane counts beats and codewords at the candidate's offset. The first beat of the
-codeword AM_PERIOD codewords later is compared with the marker in the same way (at most 4 bit errors).
-A match locks the lane, and that codeword is the first marker slot of the locked lane. A miss returns the
-lane to search.
+In confirm, the lane counts beats and codewords at the candidate's offset. The whole first beat of the
+codeword AM_PERIOD codewords later is compared with the marker: at most 4 of its 80 bits may differ, in
+any position, and no exact match of the first 16 bits is needed. A match locks the lane, and that codeword
+is the first marker slot of the locked lane. A miss returns the lane to search.
 
 While locked, the codeword counter runs modulo AM_PERIOD and counter value 0 is a marker slot. Only marker
 slots decide whether lock is kept, and they are judged after decoding:
@@ -85,9 +86,13 @@ slot after decoding keeps lock through a burst that the code corrects (for examp
 marker's first beat).
 
 Lock is also lost at once, and the lane returns to search, when ``rx_valid`` is low in any cycle while
-confirming or locked, or when a bundle with a new AM_PERIOD arrives. Every loss of lock counts in
-LOCK_LOSSES. Verdicts that arrive after lock was lost are ignored; the lane cannot lock again within 136
-cycles, by which time every verdict of the old lock has arrived.
+confirming or locked, or when a bundle with a new AM_PERIOD arrives. A gap within four cycles of a marker
+slot's verdict, or of the compare that locks the lane, may act before or after it, so the order of the two
+is free there and MARKERS and LOCK_LOSSES may count that slot either way. A locked lane that returns to
+search for one of these two causes, or for a verdict of the table above, counts one in LOCK_LOSSES, also
+when the same bundle disables the lane. Leaving confirm counts nothing, and neither does the lane reset of
+a disable or of the core reset. Verdicts that arrive after lock was lost are ignored; the lane cannot lock
+again within 136 cycles, by which time every verdict of the old lock has arrived.
 
 A marker slot never gives a flit, whatever its verdict. Codewords already on their way when lock is lost
 still give their flits if they were locked during all their beats.
@@ -101,6 +106,11 @@ Mismatched marker periods. If the far end sends markers at a period that is a di
 markers leave as flits. The decoder cannot tell such a marker from a flit that carries the same bits, so
 the lane keeps lock; both ends must be given the same AM_PERIOD. In the other direction (the core at 8 and
 the far end at 16) every second marker slot holds data and lock is lost at the first one.
+
+Flit data must never hold the marker (within 4 bit errors) at the same place in two codewords that are
+AM_PERIOD codewords apart. Search takes such a slice and confirm compares the raw first beat, so that
+data locks a searching lane on a false boundary. The lane keeps that lock until three marker slots miss,
+may take the same pattern again, and meanwhile gives only flagged flits.
 
 Reference model
 ---------------
@@ -235,13 +245,13 @@ for i = 30 to 44, delta_45 = theta_45 = 1, gamma = 1 and k = 0. Each of the 30 i
 - if delta_0 is not zero and k >= 0: theta_i <- delta_(i+1), gamma <- delta_0, k <- -k-1
 - otherwise theta and gamma hold and k <- k+1
 
-with the old values on the right. Afterwards the error locator is Lambda(z) = sum of delta_(15+i) z^i,
-i = 0 to 15, and the error evaluator is omega(z) = sum of delta_i z^i, i = 0 to 14. The register length
-L starts at 0 and becomes r + 1 - L in each iteration r (0 to 29) that updates theta. Since k = r - 2L
-holds throughout, L = (30 - k) / 2 after the last iteration, and the hardware takes it from k. Each processing element's critical
-path is one general GF multiplier, an adder and a select. delta_0 and gamma each drive 46 multipliers, so
-each is held in 12 register copies, one per group of about 4 elements, and synthesis keeps the copies. With
-groups of 8 the solver missed 711 ps by about 80 ps in trial synthesis.
+with the old values on the right. Afterwards the error locator is Lambda(z) = sum of delta_(15+i) z^i, i =
+0 to 15, and the error evaluator is omega(z) = sum of delta_i z^i, i = 0 to 14. The register length L
+starts at 0 and becomes r + 1 - L in each iteration r (0 to 29) that updates theta. Since k = r - 2L holds
+throughout, L = (30 - k) / 2 after the last iteration, and the hardware takes it from k. Each processing
+element's critical path is one general GF multiplier, an adder and a select. delta_0 and gamma each drive
+46 multipliers, so each is held in 12 register copies, one per group of about 4 elements, and synthesis
+keeps the copies. With groups of 8 the solver missed 711 ps by about 80 ps in trial synthesis.
 
 Early flag: after the 30th iteration the codeword is flagged uncorrectable when the degree of Lambda
 differs from L or L exceeds 15.
@@ -314,13 +324,13 @@ omega carry the same scale from the riBM, so no other constant enters. The hardw
 the evaluator's Chien terms: it loads lambda_j alpha^(-543 j) and omega_j alpha^(-543 (j+30)) and steps
 them by alpha^(8 j) and alpha^(8 (j+30)) each cycle, and position m of a group (0 to 7) multiplies term j
 by alpha^(m j) or alpha^(m (j+30)). The reference model checks the formula against the classical Forney
-value on correctable words. The inverse of Lambda_odd is logic, with the inverse of zero taken as zero, and it has a
-pipeline stage of its own. We take it through the norm: inv(a) = a^32 inv(a^33), where a^33 lies in
-GF(2^5), so its inverse is a 32-entry table. The evaluation stage also registers Lambda_odd^32, which is
-linear in the Chien terms; the inverse stage registers omega' Lambda_odd^32 and inv(Lambda_odd^33), and the
-last stage multiplies them. This took the inverse stage from about 666 ps to 630 ps in trial synthesis.
-The error value is gated by the root flag, and the tile's output register takes it only when the root
-search has found the codeword correctable.
+value on correctable words. The inverse of Lambda_odd is logic, with the inverse of zero taken as zero,
+and it has a pipeline stage of its own. We take it through the norm: inv(a) = a^32 inv(a^33), where a^33
+lies in GF(2^5), so its inverse is a 32-entry table. The evaluation stage also registers Lambda_odd^32,
+which is linear in the Chien terms; the inverse stage registers omega' Lambda_odd^32 and
+inv(Lambda_odd^33), and the last stage multiplies them. This took the inverse stage from about 666 ps to
+630 ps in trial synthesis. The error value is gated by the root flag, and the tile's output register takes
+it only when the root search has found the codeword correctable.
 
 The Chien search loads its terms at the end of cycle 37, three cycles later than the solver's result
 would allow. The solver holds its result until the next codeword's syndromes arrive, at least 68 cycles
@@ -556,9 +566,9 @@ rx_cluster at 12 lanes     73,501     with 24 macros
 
 Twelve lanes come to 12 x 42,259 + 73,501 = 580,600 synthesized cells, against the requirement's estimate
 of about 320,000 placed cells. The lane count is set between 8 and 12 to come nearest that figure, which
-is 8: 8 x 42,259 + 49,930 at the top (with 16 macros) = 388,000 synthesized cells, about 21% over the estimate. The
-tile is near the plan's estimate of 43,000, so the overshoot comes from the estimate of 320,000 itself,
-not from a unit that grew. LANES is 8 from here on.
+is 8: 8 x 42,259 + 49,930 at the top (with 16 macros) = 388,000 synthesized cells, about 21% over the
+estimate. The tile is near the plan's estimate of 43,000, so the overshoot comes from the estimate of
+320,000 itself, not from a unit that grew. LANES is 8 from here on.
 
 The root search (section "Root search") took the tile to 76,772 synthesized cells (2,842 registers; the
 14 groups of the evaluation about 1,650 to 2,700 cells each) against its ceiling of 86,000, and the top

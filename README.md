@@ -3,7 +3,8 @@
 A flit-FEC receive cluster for a scale-up accelerator switch, built as an ASAP7 hard macro at
 1.40625 GHz. Each of its 8 lanes takes 80-bit beats from a 112.5 Gb/s SerDes, locks on the alignment
 markers, corrects up to 15 symbol errors in each RS(544,514) codeword over GF(2^10) and hands one
-640-byte flit per codeword to the link layer; a codeword with more errors leaves unchanged and flagged.
+640-byte flit per codeword to the link layer; a codeword that the decoder finds uncorrectable leaves
+unchanged and flagged.
 Each lane has a hardened decoder tile (syndromes, a reformulated inversionless Berlekamp-Massey solver, a
 root search that decides each codeword before its first beat leaves, and a Chien search with Forney
 error values) and a 64x256 SRAM as its codeword buffer. A 1,280-bit bus of the neighbouring transmit
