@@ -145,6 +145,7 @@ model-test:
 include checks/sims.mk
 include checks/counters.mk
 include checks/front.mk
+include checks/gate.mk
 include checks/mutants.mk
 include checks/views.mk
 include checks/clocks.mk
@@ -227,7 +228,7 @@ flow-report-selftest: $(TOP)/final_checks.rpt
 # they come first. Every tool in a lane runs on 8 threads; -O keeps each target's output in one piece.
 CI_JOBS ?= 3
 CI_GOALS = function-check-rx_cluster function-check-dec_tile model-test counter-test counter-selftest \
-	front-test front-selftest counter-probe counter-probe-selftest \
+	front-test front-selftest gate-test gate-selftest counter-probe counter-probe-selftest \
 	tile-routed top-routed \
 	early-check-dec_tile early-check-rx_cluster flow-report-check flow-report-selftest \
 	floorplan-check floorplan-selftest ci-equiv ci-sims

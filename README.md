@@ -64,7 +64,7 @@ is where every stage writes; a stage is redone only when the content of its inpu
 | `make clock-figures`, `make clock-check` | clock insertion, skew, pin capacitance and transition of both levels at SS, TT and FF, held to the timing models |
 | `make tile-routed`, `make top-routed` | a level through clock tree, routing, GDS and picture |
 | `make own-checks`, `make equiv`, `make scan-shift`, `make xcheck`, `make floorplan-check` | our own checks of the routed levels |
-| `make counter-test`, `make front-test`, `make counter-probe` | the unit benches of the lane counters and the lane front, and the top bench with a probe in the lane counters |
+| `make counter-test`, `make front-test`, `make gate-test`, `make counter-probe` | the unit benches of the lane counters, the lane front and the lane's clock gates (lane control with the tile), and the top bench with a probe in the lane counters |
 | `make mutant-proofs`, `make mutant-formal` | the proofs that the top's surviving mutants 6, 13, 92 and 109 are unreachable |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` |
 
