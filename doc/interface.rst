@@ -176,14 +176,16 @@ Lane enable and disable
 
 A lane is disabled at a flit boundary. The lane drains until the first cycle in which it has no flit in
 progress at the flit port and no codeword in its decoder that is due to give a flit, then the core holds
-it in reset with its clock running for 8 cycles and stops the lane's clocks. A codeword whose last beat
-leaves the aligner before the drain ends is decoded and its flit is sent whole, and a codeword whose last
-beat comes later is dropped. With back-to-back data the lane stops in the gap that follows a marker
-slot, so a disable takes effect within AM_PERIOD codewords (AM_PERIOD times 68 cycles) plus 110 cycles. A
-bundle that sets the enable bit again while the lane drains cancels the disable, and the lane goes on
-without a reset. An enabled lane gets its clocks back with the reset held for 8 cycles and then starts in
-search. While the core reset is asserted, the clocks of every lane run, so that the synchronous reset
-reaches all of them.
+it in reset with its clock running for 8 cycles and stops the lane's clocks. The lane's reset is released
+once its clocks have stopped, and the decoder tile's clock stops one cycle after the others, as its reset
+copies take the release. A codeword whose last beat leaves the aligner before the drain ends is decoded
+and its flit is sent whole, and a codeword whose last beat comes later is dropped. With back-to-back data
+the lane stops in the gap that follows a marker slot, so a disable takes effect within AM_PERIOD codewords
+(AM_PERIOD times 68 cycles) plus 110 cycles. A bundle that sets the enable bit again while the lane drains
+cancels the disable, and the lane goes on without a reset. An enabled lane gets its clocks back with the
+reset held for 8 cycles and then starts in search. While the core reset is asserted, the clocks of every
+lane run from the second core cycle of the synchronized reset on, so that the synchronous reset reaches
+all of them.
 
 Resets
 ------
