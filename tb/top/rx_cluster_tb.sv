@@ -2188,7 +2188,8 @@ module rx_cluster_tb;
     while (!(flit_next[0] >= 10 && flit_next[0] < 20 && send_slot[0] && send_item[0] >= 0))
       @(negedge clk);
     set_enable('0);
-    wait_codewords(2);
+    wait_codewords(3);
+    check_locked_bits("every lane disabled");
 
     // An idle lane just out of its enable reset is disabled at once. The next step shows it, because a
     // lane still running would take the marker sent while it is off.
