@@ -579,12 +579,10 @@ machine's sign-off capacity of about 110,000 synthesized cells.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen again at commit e123b2f, the last commit that changed rtl/. The first
-freeze (commit ecaf774) was lifted for the root search, which the requirement that an uncorrectable
-codeword pass unchanged called for, and for the top's wider scan ports that the larger tiles needed.
-Both levels have been taken to GDS at full size from the new RTL, and the routed netlists of both levels
-are proved equal to it. A later change to the RTL needs a reason from a report, a review finding or a
-failing test, named in its commit message.
+The RTL is frozen at commit a0b0316, the last commit that changed rtl/. The tile's RTL has not changed
+since commit e123b2f. Both levels have been taken to GDS at full size from the frozen RTL, and the routed
+netlists of both levels are proved equal to it. A later change to the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit message.
 
 The top's die outline at this freeze is 657.072 um wide and 328.590 um tall (2:1 to within 0.02%, long
 edges north and south). It follows from the tile's 66% utilization at placement and the bands of about
