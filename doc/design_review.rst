@@ -318,13 +318,15 @@ lasts the minimum of 20 ns, except where a longer one is named.
 Surviving mutants
 -----------------
 
-Sign-off's mutant check of the top (run signoff-run12) leaves five survivors. Four change nothing
-that a port can see. Each of them is proved so from an eight-cycle reset (the shortest lane reset), the
-original module against a copy with the mutant's change, where the module alone shows a difference
-only under inputs that its neighbours never give (tests/mutants/ holds the patches and the wrappers).
-The equivalence checker proves mutant 6 (``make mutant-proofs``) and ends the other three with no verdict
-within its budget, which is not a proof, so the open tools' property checker (PDR) stands in for those
-(``make mutant-formal``). Both targets have a self-test on a change that the top bench catches.
+Sign-off's mutant check of the top (run signoff-run14) leaves four survivors: 6, 13 and 18 of the draw
+from all code and 92 of the draw from control logic. Three change nothing that a port can see. Each of
+them is proved so from an eight-cycle reset (the shortest lane reset), the original module against a
+copy with the mutant's change, where the module alone shows a difference only under inputs that its
+neighbours never give (tests/mutants/ holds the patches and the wrappers). The equivalence checker
+proves mutant 6 (``make mutant-proofs``) and ends 13 and 92 with no verdict within its budget, which is
+not a proof, so the open tools' property checker (PDR) stands in for those (``make mutant-formal``).
+Mutant 109 of the draw of run signoff-run12, which the present RTL no longer draws, keeps its proof
+there. Both targets have a self-test on a change that the top bench catches.
 
 ======  ==========================================================================================
 mutant  why no port can see it, and how it is shown
@@ -344,12 +346,12 @@ mutant  why no port can see it, and how it is shown
         (frame 17, a locator that changes after a load). Fed as the solver feeds it, the equivalence
         checker ends with no verdict (291 s) and the property checker proves result_valid and the flag
         with it equal (4 s), with the root evaluation as a black box.
-109     open_locked_q keeping only the lock flag of the last beat: within a complete codeword the lane
-        never leaves confirm or locked, so the flag can only rise, at the change from confirm to
-        locked, on beat 2 of the confirming marker slot, which gives no flit either way. lane_back
-        alone differs (step 77, beat_locked rising inside a codeword); with the lock driving it the
-        equivalence checker ends with no verdict (258 s) and the property checker proves it equal
-        (301 s), with the buffer SRAM read as 0.
+109     (drawn by signoff-run12 only) open_locked_q keeping only the lock flag of the last beat:
+        within a complete codeword the lane never leaves confirm or locked, so the flag can only
+        rise, at the change from confirm to locked, on beat 2 of the confirming marker slot, which
+        gives no flit either way. lane_back alone differs (step 77, beat_locked rising inside a
+        codeword); with the lock driving it the equivalence checker ends with no verdict (258 s)
+        and the property checker proves it equal (301 s), with the buffer SRAM read as 0.
 18      Bit 17 of a counter stuck at 0 needs 131,072 events (about 8.9 million cycles for
         CORRECTED_CODEWORDS), which the top bench cannot reach without reaching inside the design.
         The same change is a fault of the top's sign-off configuration: planted in counter 0 of the
