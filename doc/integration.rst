@@ -44,22 +44,22 @@ SPEF, SDC and Liberty file reads with no warning, each level's LEF and GDS agree
 pin's name, layer and place (within 2 nm), and each timing model is compared with the timer's figures
 from the level's netlist and SPEF on every port arc at SS, TT and FF. A model may be pessimistic by
 up to 20 ps and optimistic by at most 2 ps, since more would hide a violation from the level above.
-``make views-selftest`` breaks one copy of each kind of view and sees the check fail. On the build of
-run release1 the models came out as follows (model less netlist, in slack, so a negative figure is
-pessimistic; never optimistic by more than 0.5 ps at a judged port):
+``make views-selftest`` breaks one copy of each kind of view and sees the check fail. On a copy of the
+build of run signoff-run14 (run views2) the models came out as follows (model less netlist, in slack, so
+a negative figure is pessimistic; never optimistic by more than 0.7 ps at a port):
 
 ======  ============  ============  ============  ============
 corner  top setup     top hold      tile setup    tile hold
 ======  ============  ============  ============  ============
-SS      -2.0 ps       -6.4 ps       -14.9 ps      -16.6 ps
-TT      -1.6 ps       -4.4 ps       -8.3 ps       -11.8 ps
-FF      -1.5 ps       -3.4 ps       -5.4 ps       -9.0 ps
+SS      -1.9 ps       -6.7 ps       -14.9 ps      -16.6 ps
+TT      -1.4 ps       -5.0 ps       -8.3 ps       -11.8 ps
+FF      -1.7 ps       -3.7 ps       -5.4 ps       -9.0 ps
 ======  ============  ============  ============  ============
 
 The tile's larger figures are all at in_data, and fall with the corner in proportion to the clock
 insertion there, which points to the derate inside the model; we have not shown that this is the cause.
 
-Here is the stage report of that build (nine of its 15 stages, all of which pass):
+Here is the stage report of the build of run signoff-run14 (nine of its 15 stages, all of which pass):
 
 ::
 
@@ -74,7 +74,7 @@ Here is the stage report of that build (nine of its 15 stages, all of which pass
     inverse                  171           21.3  40
     verdict_and_output        88           72.6  41
 
-The latency report of the same run gathers the top bench's 12 runs in sign-off's bench check:
+The latency report of that run gathers the top bench's 12 runs in sign-off's bench check:
 
 ::
 
@@ -89,7 +89,7 @@ The latency report of the same run gathers the top bench's 12 runs in sign-off's
     lane 7                685     44        44
 
     path            transfers  least  greatest
-    pass-through       232933      2         2
+    pass-through       233010      2         2
 
 In the tile, each signal pin's shape covers the pin net's own metal that continues it in line on its
 layer and at its width, so six pins (clk, in_data[31], in_data[74] and in_data[76] on M5, scan_en and
@@ -104,7 +104,7 @@ are written from the function mode constraints without the input driving cell, a
 register and register to port arcs (the macro has no path from port to port). They leave out the
 exceptions: the 711 ps bounds between clk and reg_clk each way and from rst_n and reg_rst_n, and the
 three hold cuts. The two reset pins therefore get plain setup arcs in the models, which at SS read up
-to 465 ps (rst_n) and 113 ps (reg_rst_n) more slack than the netlist under its bound, so the chip's
+to 469 ps (rst_n) and 120 ps (reg_rst_n) more slack than the netlist under its bound, so the chip's
 constraints must keep the bound on both resets from the hand-off SDC. Paths between the two clocks and
 from the resets are judged only with the netlist, the SPEF and the SDC. reg_wdata[31:16] are tied to
 nothing and have no arc.
@@ -220,17 +220,17 @@ rail (the list is written by the power grid stage to build/rx_cluster/power_sour
 =============================================  ====================  ===============================
 figure                                         value                 run
 =============================================  ====================  ===============================
-power, workload at TT, 0.711 ns                334.99 mW             release1
-current per rail                               479 mA                release1, at 0.7 V
-mean current per pad, either rail              3.7 mA                release1, 128 pads a rail
-power of one tile                              23.74 mW              release1
-static drop in the tile, VDD and VSS           0.285%, 0.278%        release1
-static drop at the top, VDD and VSS            1.051%, 1.234%        release1
-sum of both levels, VDD and VSS                1.336%, 1.513%        own sum, release1
+power, workload at TT, 0.711 ns                334.39 mW             signoff-run14
+current per rail                               478 mA                signoff-run14, at 0.7 V
+mean current per pad, either rail              3.7 mA                signoff-run14, 128 pads a rail
+power of one tile                              23.74 mW              signoff-run14
+static drop in the tile, VDD and VSS           0.285%, 0.278%        signoff-run14
+static drop at the top, VDD and VSS            1.051%, 1.236%        signoff-run14
+sum of both levels, VDD and VSS                1.336%, 1.514%        own sum, signoff-run14
 =============================================  ====================  ===============================
 
-These figures come from the whole sign-off runs of the released layout (run release1), whose power and
-drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own run.
+These figures come from the whole sign-off runs of the present layout (run signoff-run14), whose power
+and drop checks passed at both levels; the top's power counts each tile at the 23.74 mW of the tile's own run.
 The power includes the SRAMs at what their model states, which is an estimate, and the requirement's drop
 budget assumes 3 mW for each SRAM.
 
@@ -289,33 +289,33 @@ through the tile's timing model. The clock pin is driven as the constraints assu
 whose own delay is left out), the delays carry no derate, and skew is the greatest arrival less the
 least. ``make clock-figures`` takes them from the routed databases and SPEF, and ``make clock-check``
 holds them to the timing models (clock pin capacitance, clock tree paths within 1 ps, and the
-clock-to-output, setup and hold arcs moving with the insertion). Figures from the build of run
-release1.
+clock-to-output, setup and hold arcs moving with the insertion). Figures from a copy of the build of
+run signoff-run14 (run clocks2).
 
 ==========  ========  ======  ===============  ===============  ==========  ===================
 level       clock     corner  least (ps)       greatest (ps)    skew (ps)   pin transition (ps)
 ==========  ========  ======  ===============  ===============  ==========  ===================
-rx_cluster  clk       SS      459.7            532.0            72.3        40.2
-rx_cluster  clk       TT      334.0            398.6            64.6        27.3
-rx_cluster  clk       FF      262.1            325.1            63.0        20.6
-rx_cluster  reg_clk   SS      119.3            126.0            6.7         21.9
-rx_cluster  reg_clk   TT      88.9             94.3             5.4         14.8
-rx_cluster  reg_clk   FF      71.5             76.1             4.6         11.2
+rx_cluster  clk       SS      465.8            532.4            66.6        41.4
+rx_cluster  clk       TT      338.6            394.4            55.8        28.1
+rx_cluster  clk       FF      265.5            321.8            56.2        21.1
+rx_cluster  reg_clk   SS      126.5            133.2            6.6         29.2
+rx_cluster  reg_clk   TT      94.4             99.8             5.4         19.6
+rx_cluster  reg_clk   FF      76.3             80.9             4.5         14.6
 dec_tile    clk       SS      286.7            339.3            52.5        20.9
 dec_tile    clk       TT      202.2            241.1            38.9        14.3
 dec_tile    clk       FF      153.2            185.3            32.1        10.8
 ==========  ========  ======  ===============  ===============  ==========  ===================
 
-At the top, clk reaches the tiles' clock pins first (175.8 to 196.4 ps at SS) and the registers inside
-the tiles span the whole range, the least in lane 7's tile. The top's own 15,570 registers see 471.7 to
-516.8 ps and the SRAM clock pins 479.1 to 529.0 ps at SS. reg_clk drives only the register block's 117
+At the top, clk reaches the tiles' clock pins first (182.7 to 196.0 ps at SS) and the registers inside
+the tiles span the whole range, the least in lane 1's tile. The top's own 15,570 registers see 476.8 to
+525.9 ps and the SRAM clock pins 490.5 to 526.1 ps at SS. reg_clk drives only the register block's 117
 registers.
 
 =========  ==========  ===================  ===================  =======================
 clock pin  level       capacitance (fF)     largest transition   worst register clock slew
 =========  ==========  ===================  ===================  =======================
-clk        rx_cluster  5.30 to 6.33         315 ps               63.7 ps SS, 42.3 ps TT
-reg_clk    rx_cluster  2.64 to 3.00         318 ps               21.2 ps SS
+clk        rx_cluster  5.49 to 6.52         315 ps               36.6 ps SS
+reg_clk    rx_cluster  3.84 to 4.20         317 ps               25.9 ps SS
 clk        dec_tile    2.33 to 2.85         318 ps               52.4 ps SS
 =========  ==========  ===================  ===================  =======================
 
@@ -325,8 +325,7 @@ state it as the pin's max_transition. The tree re-drives the clock there, so a s
 insertion delay (about 74 ps in the tile at SS from 0 to 318 ps) but no skew. We recommend driving the
 clock pins at the transition of the assumed buffer above, for which the figures are taken. The timing
 models were written with an ideal edge and are tabulated over the clock transition, so a chip timer
-reads the insertion at its own edge. The top's worst register clock slew (63.7 ps at one SRAM clock pin
-at SS) is above 60 ps, the bar that sign-off applies at TT, where it is 42.3 ps.
+reads the insertion at its own edge.
 
 Reset and programming
 ---------------------
@@ -390,20 +389,21 @@ What rests on estimates
 - The power and the drop come from a simulated workload without cell delays, so glitch power is left
   out, and from the extraction of the kit's one set of rules at every corner.
 - Sign-off's DRC runs its deck on a share of the windows: 436 of the top's 2,178 and 36 of the tile's
-  147 in run release1.
+  147 in run signoff-run14.
 
 What is not signed off
 ----------------------
 
-The macro is released as 1.0 from commit ba97d94. Both levels give SIGNOFF PASS under sign-off's
-release bars in one ``make signoff RELEASE=1`` from a fresh clone of that commit (run release1): the
-tile with 28 checks passed (setup +15.1 ps, hold +6.2 ps), the macro with 31 (setup +19.2 ps at SS,
-hold +4.5 ps at FF, the outline goals met), each with its locked limits and the record compared, and
-nothing listed as pending. What sign-off does not cover here:
+Both levels give SIGNOFF PASS in one ``make signoff`` from a fresh clone of commit 3e558c1 (run
+signoff-run14): the tile with 27 checks passed (setup +15.1 ps, hold +6.2 ps), the macro with 30 (setup
++7.9 ps at SS, hold +9.2 ps at FF, the outline goals met), each with its locked limits, the record
+written and nothing listed as pending. This layout has not been run under sign-off's release bars;
+release 1.0 (commit ba97d94, run release1) passed them with the lane control before commit a0b0316.
+What sign-off does not cover here:
 
 - Flat timing across both levels is our own check only, since sign-off times the top with the tile's
-  timing model. It gives setup +14.1 ps and hold +8.9 ps in function mode, and +341.8 ps and +11.4 ps in
-  shift mode (run release1).
+  timing model. It gives setup +8.4 ps and hold +9.4 ps in function mode, and +250.9 ps and +11.8 ps in
+  shift mode (run signoff-run14).
 - The SRAM's inside: no layout, a typical timing view and the power its model states (What rests on
   estimates).
 - DRC on a sample of windows, and an LVS that traces metal to pins with no device extraction, as the
@@ -415,5 +415,5 @@ Figures not yet measured
 Two clock figures are not taken. The clock figures above are of function mode only: in shift mode
 test_mode opens every clock gate on the same tree, which we did not time separately. The skew between
 launch and capture on timed paths is taken only with the tiles as timing models, where the top's worst
-is a clock gate's enable check in lane 7 (302 ps of setup skew at SS, gate to register), because the
+is a clock gate's enable check in lane 7 (293 ps of setup skew at SS, gate to register), because the
 static timer's skew report of the flat top came out empty.
